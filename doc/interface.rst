@@ -257,10 +257,16 @@ clears the slave's handshake state and any access in progress, and nothing
 else. Both resets must be asserted at power-up, and ``s_axil_aresetn`` must
 then stay low for 4 ``s_axil_aclk`` edges after ``rst_n`` rises.
 
-No port accepts a transfer while the logic behind it is in reset. While
-``rst_n`` is low, ``ing_valid`` is ignored, ``ing_credit`` and ``egr_valid``
-are low, and the AXI4-Lite ports see no clock edge. While ``s_axil_aresetn`` is
-low, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low.
+No port accepts a transfer while the logic behind it is in reset. The reset
+inputs are registered, so each reset takes effect at the outputs two edges of
+its clock after it is first sampled low, and ends likewise. While ``rst_n`` is
+low, ``ing_valid`` is ignored, and ``ing_credit`` and ``egr_valid`` are low
+from the second ``clk`` edge after ``rst_n`` is first sampled low until the
+reset ends. ``s_axil_aclk`` gives at most one more rising edge after ``rst_n``
+is first sampled low, and none after that until the reset ends. While
+``s_axil_aresetn`` is low, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
+``RVALID`` are low from the second ``s_axil_aclk`` edge after it is first
+sampled low.
 
 A sender's credit count is zero at reset: each sender clears its count while
 ``rst_n`` is low and sends nothing until it has a credit. Starting

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+was shown with a failing case and is fixed in Plan of Itajai-RED or in
+Interface of Itajai-RED. The cover names the bench run or the flow run that
+must show the fix.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - At full rate the edge after a read is a write slot, so beat 1 taken at
+       R+2 is the row just written and elements 16 to 31 of every block are
+       wrong.
+     - high
+     - Both beats are captured at R+1, beat 1 into a holding register per
+       port. The project's 64x256 model changes its output at every access,
+       as the kit's 64x21 model does.
+     - bench run workload, on RTL and on the netlist
+   * - R2
+     - An 18 um band had 375 M4 and 281 M6 tracks for about 1,200 bits
+       crossing the centre line, and the SRAMs block M1 to M4.
+     - high
+     - The band is about 40 um and the rest of the crossing runs on M6 over
+       the SRAM rows, with repeaters in the band. The die is about 430 um
+       tall.
+     - top global route congestion map
+   * - R3
+     - A gate request registered at R+1 opened the tile gate after the scale
+       beats, so the first block after a gap used stale scales, and the
+       window closed before the outer tile's last result had passed.
+     - high
+     - The request leaves with the dispatch decision, is registered on the
+       ungated clock at T-3 and opens the gate from T-2 to T+19.
+     - bench run idle with the gate window checks (one block after a long
+       idle, single blocks, gaps of 1 to 30 cycles)
+   * - R4
+     - With both resets low and released together, ``axil_clk`` is stopped
+       throughout, so the synchronous AXI4-Lite reset never acts.
+     - high
+     - The core reset, stretched until two ``axil_clk`` edges after
+       ``rst_n`` rises, clears the AXI4-Lite registers, and
+       ``s_axil_aresetn`` stays low 4 edges after ``rst_n`` rises at
+       power-up.
+     - bench run reset, bench run axil, four-state simulation
+   * - R5
+     - Dispatch drives the tile gate requests low in reset, so flops behind
+       closed gates see no edge and keep their power-up state.
+     - high
+     - Every gate enable is forced on in reset, except the divider's, and the
+       minimum reset length covers the reset stages to the outer tiles.
+     - bench run reset from random and all-ones states, four-state
+       simulation
+   * - R6
+     - One feed point per bump on a 50 um grid gives 2.7% drop at
+       1.6 W/mm2 in this kit, above the top's share.
+     - high
+     - Feed points along the M9 straps under 16 um pads, and the 3% shared as
+       0.5% in the tile and 2.5% at the top.
+     - signoff ir at both levels
+   * - R7
+     - A 78 x 58 um tile holds 2,700 um2 at 59.7% before scan, tree and
+       repair add 8 to 24%.
+     - medium
+     - The outline is sized from the routed area, about 85 x 64 um, and fixed
+       at RTL freeze.
+     - utilization script on the routed tile
+   * - R8
+     - Hold buffers for 50 ps of hold on 4,688 SRAM input pins take 13 to
+       35% of the top's cell area against a 10% limit.
+     - medium
+     - The SRAMs are taken off the macro tree and clocked about 40 ps ahead
+       of their flops.
+     - hold-buffer share script at the top, hold at FF in signoff
+   * - R9
+     - A second copy of ``GUARD_BITS`` in the top makes every output scale
+       wrong once the tile's value changes.
+     - medium
+     - One constant in ``red_pkg``, read by the tile, the spine and the
+       model.
+     - bench run workload at ``GUARD_BITS`` 12 and 20
+   * - R10
+     - Counters on ``axil_clk`` miss one-cycle events between its edges and
+       count 15 heads dropped in one decision as one.
+     - medium
+     - The counters count on ``clk`` by up to 16 a cycle, and AXI4-Lite only
+       reads them.
+     - bench run errors
+   * - R11
+     - The outer tiles' 8 x 128 ``ft_lane_in`` pins face channels that may
+       hold no cell, and had no driver.
+     - medium
+     - Tie cells in the spine and the strips, within their Liberty limits,
+       with nets over the tiles on M6 or M7.
+     - channel check script, signoff structure check at the top
+   * - R12
+     - A port that rejoins the mask with a head 4,096 or more sequences old
+       makes the other heads look stale in serial comparison.
+     - note
+     - A port joins only at a block boundary with an empty buffer (second
+       review, case 1).
+     - bench run mask, rejoin after more than 4,096 blocks
+
+A second review of the plan worked the cases below. Each held, since the plan
+either left the outcome open or gave a wrong one, and each is now a rule of
+the plan.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 30 17 28 20
+
+   * - 
+     - case
+     - held
+     - fix
+     - cover
+   * - 1
+     - A port rejoins the mask with blocks queued from before it left.
+     - yes, the buffer's content on entry was not stated
+     - Ports outside the mask discard queued and arriving blocks with their
+       credits returned, and join at a block boundary with an empty buffer.
+       The mask is sampled at each decision and carried with the block.
+     - bench run mask
+   * - 2
+     - After a core reset the sender and the port disagree on the credits
+       held.
+     - yes, no credit state was given across a reset
+     - The sender's count is zero in reset, and each port returns its 63
+       credits as pulses from ``CREDIT_START_DELAY`` cycles after ``rst_n``
+       rises.
+     - bench run reset
+   * - 3
+     - A core reset alone clears the AXI4-Lite handshake while a master
+       waits for a response, which then never comes.
+     - yes, the stretched core reset cleared the whole AXI4-Lite domain
+     - The stretched core reset clears the registers only. An accepted
+       access completes when ``s_axil_aclk`` restarts.
+     - bench run axil, bench run reset
+   * - 4
+     - Beats dropped by a sideband mismatch never return their credits, so
+       the port stalls after 126 dropped beats.
+     - yes, the plan returned no credit for them
+     - One credit is returned for every two dropped beats, since a sender
+       always delivers two beats for each credit.
+     - bench run errors
+   * - 5
+     - Budgets on ``clk`` ports count from the mean clock arrival at the port
+       registers, which the switch cannot meet without knowing it.
+     - yes, the insertion delay was not handed over
+     - The insertion delay at the port registers, for each corner, is a
+       requirement handed to switch integration.
+     - signoff port budgets at the top, figures from the routed top in runs/

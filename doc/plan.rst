@@ -1,0 +1,491 @@
+Plan of Itajai-RED
+==================
+
+Itajai-RED is hardened in ASAP7 at 1.0 GHz as one top level, ``red_top``, and
+16 placed copies of one logic-only tile, ``red_tile``. The top holds the spine
+across the middle of the die. For each of the 16 ports it contains a 64x256
+SRAM of mantissas, a 64x21 SRAM of scale and sequence and their buffer logic,
+and once for the engine the sequence alignment, dispatch, the block-maximum
+merge, egress and the AXI4-Lite registers. Two rows of four tiles stand to the
+north of the spine and a mirrored two rows to the south. Tile ``k`` reduces
+element positions ``k`` and ``k+16`` of every block.
+
+Ports, registers, the function, the resets and the tile's schedule are given
+in Interface of Itajai-RED and are not repeated here. Figures marked planned
+rest on estimates. The outline figures are fixed from the first routed tile at
+RTL freeze, and the remaining planned figures from the RTL and the runs that
+this document names.
+
+Units
+-----
+
+.. table:: Units
+
+   ==============  ======  ==================================================================
+   unit            copies  contents
+   ==============  ======  ==================================================================
+   ``ing_edge``    16      input registers of valid, data and sideband, credit output register
+   ``port_buf``    16      beat pairing, write staging, both SRAMs, pointers, credit return,
+                           operand register and beat-1 holding register
+   ``align``       1       two-entry head queue per port, sequence comparison, drop counting
+   ``dispatch``    1       read issue, scale broadcast, tile gate requests, side pipeline of
+                           sequence, ``e_max`` and NaN
+   ``bmax_merge``  1       de-skew of the inner tiles' leading-one positions, maximum of 16,
+                           broadcast register
+   ``egress``      1       result de-skew, beat assembly, output scale, NaN, output FIFO
+   ``axil_regs``   1       AXI4-Lite slave and registers on ``axil_clk``, counters on ``clk``
+   ``red_tile``    16      scale tree, trees A and B, leading-one detection, root delay line,
+                           renormalization, feedthrough registers, root clock gate
+   ==============  ======  ==================================================================
+
+SRAMs, clock gates and the divider are reached only through the wrappers
+``sram_64x256``, ``sram_64x21``, ``clk_gate`` and ``clk_div2``. The kit ships
+no behavioural model of the 64x256 macro, so the project's model behaves as
+the kit's 64x21 model does. Its output changes at every enabled access, writes
+included, and is unknown while ``ce_in`` is low. Both macros have a
+typical-only Liberty view, so every SRAM timing and power figure is an
+estimate and the SRAM instances are timed with a 10% derate.
+
+Port buffer
+-----------
+
+A row of the 64x256 SRAM holds one block, so a write stores both beats and a
+read returns both. Writes take the even cycles and reads the odd cycles of a
+phase bit that ``rst_n`` clears. Because the read data changes at the next
+access, the write included, both halves are captured in the cycle after the
+read. Beat 0 goes into the operand register and beat 1 into a 128-bit holding
+register, which loads the operand register one cycle later. The 64x21 SRAM is
+written with the same row and read ahead of use into the port's head queue.
+
+The write staging and the credit count follow the sizing of a single-ported
+buffer shared by a writer and a reader in "Design of SDRAM Controller with
+Arbiter for TFT-LCD Driver", section 2.2. The writer keeps up only if
+``f_equal(1 - beta) >= f_write``, and its FIFO must hold what arrives at the
+port's rate while the writer is locked out.
+
+.. table:: Port buffer sizes
+
+   ======================  ===================  ===============================================
+   quantity                value                derivation
+   ======================  ===================  ===============================================
+   ``f_equal``             1 access a cycle     single port, one access a cycle
+   ``beta``                1/2                  reads own the odd cycles
+   ``f_equal(1 - beta)``   1/2 block a cycle    one row a write
+   ``f_write``             1/2 block a cycle    one beat a cycle, two beats a block
+   lock-out                1 cycle              one read slot between write slots
+   ``STAGING_DEPTH``       1 block              1 access a cycle times 1 cycle
+   ``BUF_DEPTH``           64 blocks            rows of the 64x256 SRAM
+   ``INGRESS_CREDITS``     63                   64 rows less the one kept free
+   ======================  ===================  ===============================================
+
+The equality case holds, so no write slot may be lost and the writer is given
+every even cycle unconditionally. A completed block waits at most one cycle
+for its slot. In that cycle the next block can have delivered only its beat 0,
+which the pairing register holds, so one block of staging is enough. A staged
+block already owns a row, since its sender spent a credit on it. One row is
+kept free so that equal write and read pointers always mean an empty buffer,
+which leaves 63 credits. A port whose sender runs ahead of the slowest
+participating port is held back by its credits after 63 blocks (126 cycles at
+full rate) and loses no block.
+
+Latency and egress FIFO
+-----------------------
+
+Cycle ``R`` is the one in which the mantissa read is issued, and ``I`` the one
+in which a block's beat 1 is on the ingress pins. The inner tile's ``T`` is
+``R+2``. The rows marked tile schedule follow from Interface of Itajai-RED,
+section Tile schedule. The spine's own stages are planned and are confirmed
+by the RTL.
+
+.. table:: Latency from read to egress
+
+   ==============  ================================================================  ===============
+   cycle           step                                                              source
+   ==============  ================================================================  ===============
+   I+1             ``ing_edge`` register                                             planned
+   I+2             block complete in staging, written in I+2 or I+3                  planned
+   I+5 or I+6      head valid after the 64x21 read, this is R-2                      planned
+   R-2             alignment decision, gate request registered by dispatch           planned
+   R-1             ``gate_in`` high at the inner tiles (``T-3``)                     tile schedule
+   R, R+1          scales of ports 0 to 7, then 8 to 15 on ``bcast_in``              tile schedule
+   R+1             read data valid, captured into operand and holding registers      planned
+   R+2, R+3        beats 0 and 1 on the inner tiles' ``lane_in`` (outer +1)          tile schedule
+   R+11            inner tiles' ``lead_out`` (``T+9``)                               tile schedule
+   R+13            outer tiles' positions on ``ft_lead_out``, all 16 captured        tile schedule
+   R+14            maximum of 16 into the broadcast register                         tile schedule
+   R+15            ``bmax_in`` at the inner tiles (``T+13``), outer tiles R+16       tile schedule
+   R+18, R+19      inner tiles' results (``T+16``, ``T+17``)                         tile schedule
+   R+20, R+21      outer tiles' results on ``ft_res_out``                            tile schedule
+   R+21            beat 0's 16 results in the spine's capture registers              planned
+   R+22            beat register with output scale and NaN applied                   planned
+   R+23            ``egr_valid`` with beat 0, beat 1 at R+24                         planned
+   ==============  ================================================================  ===============
+
+The plan spends 23 of the 28 cycles allowed from the read to ``egr_valid``.
+The other 5 are kept for register stages that timing may need on the long
+wires of the spine. The read is issued 7 or 8 cycles after ``I``, depending
+on the write phase, so an empty engine gives 30 or 31 cycles from ``I`` to
+``egr_valid``.
+
+.. table:: Measured latency
+
+   ===========================================  =======  =========================
+   figure                                       planned  measured
+   ===========================================  =======  =========================
+   ``ingress_to_egress_cycles`` (from ``I``)    30, 31   not yet run
+   read to ``egr_valid`` (``R`` to beat 0)      23       not yet run
+   ===========================================  =======  =========================
+
+Both are printed by bench run workload. The second is the first less the
+ingress path of the RTL.
+
+Dispatch reserves an egress FIFO slot with each decision and frees it when the
+counter sees beat 1 leave. With ``egr_ready`` high and a latency ``L`` from
+``R`` to ``egr_valid``, a slot is held from the decision at ``R-2`` until
+``R+L+2``, that is ``L+4`` cycles. At one decision every 2 cycles,
+``ceil((L+4)/2)`` slots are taken at once. This is 14 at the planned
+``L = 23`` and 16 at the bound ``L = 28``, so ``EGRESS_FIFO_BLOCKS = 16``
+never throttles dispatch at any latency that the bound allows.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is sized from its routed cell area. Synthesis is expected at about
+2,700 um2 of cells, and scan, tree building and repair add about 16%, which
+gives 3,130 um2. At 58% utilization the core needs 5,400 um2, and at 3:4
+height to width this is 64 x 85 um (5,440 um2, 57.6%, 237 rows of 0.27 um).
+The outline is planned and is fixed at RTL freeze.
+
+The tile routes on M2 to M5. Its pins are on M5, whose 48 nm pitch gives
+1,770 tracks across 85 um. The south edge carries 362 pins and the north edge
+214, so about one track in five is used on the south edge. Each north pin of a
+feedthrough stands at the x offset of its partner on the south edge, so the
+inner tile's ``ft_lane_out`` meets the outer tile's ``lane_in`` across the
+channel in a straight M5 segment. Every such pair must align within one track.
+North tiles are placed R0 and south tiles MX, which keeps x offsets.
+
+Die outline
+~~~~~~~~~~~
+
+Tiles 0 to 3 form the inner north row and tiles 4 to 7 the outer north row.
+Tiles 8 to 11 and 12 to 15 form the inner and outer south rows. Tile ``k``
+stands in column ``k mod 4``, counted from the west.
+
+.. table:: Die rows, south to north (planned)
+
+   ===============  ======  ===========  ===========================================================
+   region           height  y (um)       contents
+   ===============  ======  ===========  ===========================================================
+   south strip      6       0 to 6       AXI4-Lite, clock, reset and scan pin buffers, ties
+   outer south row  64      6 to 70      tiles 12 to 15, MX
+   channel          8       70 to 78     wires only
+   inner south row  64      78 to 142    tiles 8 to 11, MX
+   spine            146     142 to 288   6 um strip, SRAM row, 40 um band, SRAM row, 6 um strip
+   inner north row  64      288 to 352   tiles 0 to 3, R0
+   channel          8       352 to 360   wires only
+   outer north row  64      360 to 424   tiles 4 to 7, R0
+   north strip      6       424 to 430   egress pin buffers, ties
+   ===============  ======  ===========  ===========================================================
+
+The height is ``2 x (6 + 64 + 8 + 64) + 146 = 430`` um, where the spine is two
+SRAM rows of 46.8 um, the 40 um band and a 6 um strip against each inner tile
+row.
+
+Four tile columns and three channels take ``4 x 85 + 3 x 8 = 364`` um. A row
+of eight 64x256 SRAMs in four facing pairs (MY, R0), with 24 um between the
+two of a pair, takes ``8 x 33.25 + 4 x 24 = 362`` um of that, which leaves no
+room for the ``ing_edge`` columns. The die is therefore about 380 um wide. The
+spine has a 9 um edge column at each end, and the tile rows have an 8 um strip
+at each end that holds top-level cells like the north and south strips.
+
+.. table:: Die columns, west to east (planned)
+
+   ============  =====================================================================
+   level         widths (um)
+   ============  =====================================================================
+   tile rows     strip 8, four tiles of 85 with channels of 8 between them, strip 8
+   spine         edge column 9, four facing pairs of 90.5, edge column 9
+   ============  =====================================================================
+
+Each SRAM pair holds the ``port_buf`` logic of its two ports in the 24 um
+between them, where both macros' pins face. Ports 0 to 7 are in the west
+half and 8 to 15 in the east half. The central band holds ``align``,
+``dispatch``, ``bmax_merge``, ``egress``, ``axil_regs``, the 16 64x21 SRAMs
+and the repeaters of the horizontal buses. Every channel holds wires and no
+top-level cell. The outer tiles' unused inputs are tied from cells outside the
+channels, those on the north edge from the die's strips and ``ft_lane_in``
+from the spine with its nets carried over the inner tile on M6 or M7. The top
+routes on M2 to M7 and crosses the tiles on M6 and M7.
+
+Wires across the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block M1 to M4, so over the SRAM rows only M6 runs horizontally,
+with 731 tracks a row at 64 nm. The central band has 833 M4 and 625 M6
+tracks, 1,458 in all, or 1,166 at 80% use. About 1,200 bits cross the die's
+vertical centre line: 1,024 lane bits (8 ports times 2 tile columns times 32
+bits, each way), the broadcasts and the far inner tiles' results. The band
+carries most of them and the rest run on M6 over the SRAM rows, which gives
+2,920 horizontal tracks for 1,200 bits (41%). Away from the centre the
+ingress buses add to the load. Across the line between the two west pairs,
+768 lane bits and the 600 ingress wires of the four ports in the inner pairs
+make about 1,370 bits on the same 2,920 tracks (47%). The congestion map of
+the top's global route is the first result to read.
+
+Power grid
+----------
+
+The 3% static drop allowed on each rail is shared as 0.5% inside a tile and
+2.5% at the top, because the two levels' drops add. Tiles have M1 and M2
+rails and M3 and M5 straps, with supply pins on M5 and nothing above M5. The
+top has its own rails and straps up to M9, joins each tile's M5 straps from M6
+in a macro grid, and straps over the SRAMs' M4 supply pins.
+
+.. table:: SRAM power on the spine
+
+   =============  =====  ================  ===========
+   macro          count  power each (mW)   total (mW)
+   =============  =====  ================  ===========
+   64x256         16     3.0               48.0
+   64x21          16     0.6               9.6
+   all                                     57.6
+   =============  =====  ================  ===========
+
+The 57.6 mW are drawn on a spine of about 380 x 146 um (0.055 mm2), about
+1.0 W/mm2 before the spine's logic. In this kit, one feed point per bump on a
+50 um grid gives 2.7% at 1.6 W/mm2, above the top's share. The top is
+therefore fed at points along its M9 straps under 16 um pads on a 50 um grid,
+which stand for the switch's supply bumps, with VDD and VSS pads alternating.
+The drop is measured by the sign-off at both levels with these sources.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ===============  ===================================================  ======  ===========================
+   clock            source                                               period  place
+   ===============  ===================================================  ======  ===========================
+   ``clk``          port ``clk``, south edge middle                      1.0 ns  spine and every tile
+   ``axil_clk``     ``clk_div2`` gate on ``clk``, enabled every second   2.0 ns  band, beside ``axil_regs``
+                    cycle, 25% high
+   ``s_axil_aclk``  ``axil_clk`` forwarded to its output port            2.0 ns  south edge
+   ===============  ===================================================  ======  ===========================
+
+.. table:: Modes
+
+   ======  ======  =========  =======================================================
+   mode    clk     scan_en    clock gates
+   ======  ======  =========  =======================================================
+   func    1.0 ns  low        by their enables
+   shift   10 ns   high       test enable high, so ``axil_clk`` follows ``clk`` and
+                              every flop is in one domain
+   ======  ======  =========  =======================================================
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge and is carried up the middle
+channel on M7 to the centre of the spine. From there it is spread to the
+spine's sinks and to the 16 tile clock pins. Each tile's pin is a sink that
+gets its clock earlier by the tile's own insertion delay, taken from the
+routed tile, so that the tiles' flops and the spine's flops meet the 100 ps
+skew limit across the array. The outer tiles' clock pins are reached over the
+inner tiles on M7.
+
+The SRAMs are taken off the macro tree and clocked from taps about 40 ps
+ahead of their ``port_buf`` flops. Each of their 4,688 input pins (293 a
+port) needs 50 ps of hold at every corner, and hold buffers on that many pins
+would exceed the top's 10% share of cell area. The early tap adds 40 ps to
+every such hold path and costs the same on setup, on paths that start at a
+register beside the macro. The read data path gains the 40 ps.
+
+``axil_clk`` is the output of the divider's clock gate, whose enable is a
+phase flop that toggles every ``clk`` cycle. It is high for 0.5 ns of its
+2.0 ns, and its rising edges fall on rising edges of ``clk``. Paths between
+the two clocks are synchronous and are timed on their common edges.
+``s_axil_aclk`` is a branch of the same gated clock, led to the south edge,
+and is a generated clock on its port.
+
+Tile clock gate
+~~~~~~~~~~~~~~~
+
+Each tile has a root clock gate. Its request leaves the spine with the
+dispatch decision and arrives on ``gate_in`` at ``T-3``, where the tile
+registers it on the ungated clock, so the wire to the farthest tile has a
+whole cycle. The gate then gives the edges that end cycles ``T-2`` to
+``T+19``, 22 edges a block, counted by a 5-bit counter on the ungated clock.
+The first of them captures the first scale beat. The last one captures zero
+in the inner tile's feedthrough register after the outer tile's last result,
+which reaches the inner tile at ``T+18``. The outer tile's request is the
+inner tile's registered request, so its window is the same in its own
+schedule. Blocks every 2 cycles keep the gate open. In the spine, registers
+are gated by their load enables.
+
+Idle power
+~~~~~~~~~~
+
+Between collective phases the engine stays clocked and empty. The clock then
+runs in the tree up to the tiles' root gates and the spine's gates, in each
+tile's request register and counter, in the phase and divider flops, the
+reset stages and the AXI4-Lite domain. Idle standard-cell power must be at
+most 14% of the full-load standard-cell power. Both are taken from the
+sign-off's power with the activity of bench runs idle and workload.
+
+.. table:: Idle power
+
+   =========================================  ========  ===========
+   figure                                     target    measured
+   =========================================  ========  ===========
+   idle over full-load standard-cell power    14% max   not yet run
+   =========================================  ========  ===========
+
+Port budgets
+------------
+
+Budgets on ``clk`` ports count from the mean clock arrival at the port
+registers (the sign-off's ``at_mean_arrival``). The AXI4-Lite budgets count
+from ``s_axil_aclk`` at its pin. What is left inside is the period less the
+budget and the 30 ps setup uncertainty.
+
+.. table:: Port budgets
+
+   ============================================  =====  =======  ========  ====================================
+   ports                                         clock  outside  inside    register
+   ============================================  =====  =======  ========  ====================================
+   ``ing_valid``, ``ing_data``, ``ing_side``     clk    550 ps   420 ps    ``ing_edge``, spine edge columns
+   ``ing_credit``                                clk    550 ps   420 ps    ``ing_edge``, spine edge columns
+   ``egr_valid``, ``egr_data``, ``egr_side``     clk    450 ps   520 ps    egress output register, band
+   ``egr_ready``                                 clk    450 ps   520 ps    egress FIFO head, band
+   ``s_axil_*``                                  aclk   800 ps   1,170 ps  ``axil_regs``, band
+   ``rst_n``                                     clk    500 ps   470 ps    first reset stage, south strip
+   ============================================  =====  =======  ========  ====================================
+
+The egress registers sit about 195 um from the north edge, a route over two
+tile rows on M6 and M7 with repeaters only in the strips. The AXI4-Lite
+registers are as far from the south edge and have more than twice the time.
+
+The budgets hold only if the switch clocks its own registers at the time at
+which ``clk`` reaches the engine's port registers. That insertion delay, from
+the ``clk`` pin to the mean arrival at the port registers, is a requirement
+handed to switch integration. It is given for each corner from the built
+clock tree.
+
+.. table:: Clock insertion at the port registers
+
+   ========================  ===================================
+   corner                    insertion delay
+   ========================  ===================================
+   SS, 0.63 V, 100 C         from the routed top, see runs/
+   FF                        from the routed top, see runs/
+   ========================  ===================================
+
+Resets
+------
+
+``rst_n`` and ``s_axil_aresetn`` are synchronous and active low, because no
+ASAP7 scan flop has an asynchronous reset. ``rst_n`` is registered next to its
+pin and distributed in three stages. Edge ``E0`` is the first ``clk`` edge at
+which ``rst_n`` is sampled low.
+
+.. table:: Core reset stages (planned)
+
+   =====  ==========================================  ====================================================  ===============
+   stage  place                                       resets                                                takes effect
+   =====  ==========================================  ====================================================  ===============
+   1      south strip, next to the pin                ingress valid and credit registers, ``egr_valid``,    E1
+                                                      divider phase flop
+   2      centre of the band                          ``align``, ``dispatch``, ``bmax_merge``, ``egress``,  E2
+                                                      ``axil_regs`` stretch counter
+   3      one register per SRAM pair and per tile     ``port_buf``, the tiles' ``rst_n`` pins               E3
+   =====  ==========================================  ====================================================  ===============
+
+Every clock gate's enable is forced on while its reset is low
+(``enable | reset``), so every synchronous reset reaches its flops. The one
+exception is the divider, whose clock stays stopped while the core is in
+reset. Its phase flop is cleared at E1, so ``s_axil_aclk`` gives at most one
+rising edge after E0. The feedthrough registers carry no reset and are
+flushed by the cleared broadcast within two more edges.
+
+Every flop is reset by E3, four edges after ``rst_n`` is first sampled low.
+``RESET_MIN_CYCLES`` (16) leaves 12 edges for reset stages that timing may
+add on the long wires. After ``rst_n`` rises, the first ``s_axil_aclk`` edge
+comes two ``clk`` edges after the first edge that samples it high, and the
+port buffers leave reset one edge later. ``CREDIT_START_DELAY`` (8) covers
+the three stages and the credit output register with 4 cycles to spare.
+
+The stretched core reset clears the AXI4-Lite registers until two
+``axil_clk`` edges after ``rst_n`` rises. It does not touch the AXI4-Lite
+handshake. ``s_axil_aresetn`` resets the handshake alone. The minimum lengths
+of both resets are given in Interface of Itajai-RED, section Clocks and
+resets.
+
+Scan
+----
+
+Scan is full, with ``SDFHx1`` flops swapped and stitched by the project's own
+script after placement. Each tile has two chains. At the top each of the 32
+chains is one tile chain and an equal share of the spine's flops, about 1,700
+flops a chain (planned). A lock-up latch is placed wherever a chain leaves one
+clock tree for another, between a tile and the spine and between ``clk`` and
+``axil_clk`` flops. The design has no synchronizer, because every clock is
+derived from ``clk``. Should one be added, no chain may end on its first
+stage. Shift runs at 10 ns with ``scan_en`` high and every gate's test enable
+high.
+
+Sizes
+-----
+
+.. table:: Sizes
+
+   ============  ==========================================  =================  =================================
+   level         planned cells                               first synthesis    area
+   ============  ==========================================  =================  =================================
+   ``red_tile``  20,000 (two trees, ``GUARD_BITS`` 16)       not yet run        2,700 um2 of cells, 85 x 64 um
+   ``red_top``   19,000 to 30,000 of its own, before repair  not yet run        16 x 1,556 + 16 x 61.7 um2 SRAM
+                 and hold buffers
+   total         about 340,000 placed cells, 32 SRAMs        not yet run        die about 380 x 430 um (0.163 mm2)
+   ============  ==========================================  =================  =================================
+
+The egress FIFO, the beat-1 holding registers and the port buffers account
+for the top's range. Hold buffers must stay under 8% of cell area in the tile
+and 10% at the top.
+
+``GUARD_BITS`` is set in ``red_pkg`` within 12 to 20, from the first
+synthesis, to the value that brings the tile nearest 20,000 cells. The tile
+takes it as a parameter default, the spine and the model read the same
+package, and the top never overrides it.
+
+.. table:: Guard bits
+
+   ===================  ======  ===========================
+   item                 value   from
+   ===================  ======  ===========================
+   ``GUARD_BITS``       16      plan, until first synthesis
+   chosen value                 first synthesis, not yet run
+   ===================  ======  ===========================
+
+Rules from the second review
+----------------------------
+
+1. A port outside the mask discards its queued blocks and every block that
+   arrives, and returns a credit for each. It joins only at a block boundary
+   with an empty buffer, so it never brings a stale head into the alignment.
+   The mask is sampled at each decision and carried with the block
+   (Interface of Itajai-RED, section Sequence alignment and participation).
+2. A sender's credit count is zero while ``rst_n`` is low. Each port issues
+   its ``INGRESS_CREDITS`` credits as pulses, one a cycle, once the logic
+   behind it has left reset, starting ``CREDIT_START_DELAY`` cycles after
+   ``rst_n`` rises (Interface of Itajai-RED, section Clocks and resets).
+3. A core reset alone does not clear the AXI4-Lite handshake. An access
+   accepted before the reset completes when ``s_axil_aclk`` runs again
+   (Interface of Itajai-RED, section Clocks and resets).
+4. One credit is returned for every two beats dropped by a sideband mismatch,
+   because a sender always delivers two beats for each credit (Interface of
+   Itajai-RED, section Ingress).
+5. Budgets on ``clk`` ports count from the mean clock arrival at the port
+   registers, and the clock insertion delay to those registers is a
+   requirement handed to switch integration (section Port budgets above).
