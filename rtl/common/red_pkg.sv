@@ -1,7 +1,7 @@
 package red_pkg;
 
   // guard bits below the element LSB in every tree node
-  localparam int GUARD_BITS = 16;
+  localparam int GUARD_BITS = 20;
 
   // block format
   localparam int PORTS = 16;

@@ -1,0 +1,34 @@
+include = "signoff/red_top.limits.toml"
+design = "designs/red_top.json"
+
+[files]
+synth = "build/red_top/results/asap7/red_top/base/1_2_yosys.v"
+odb = "build/red_top/results/asap7/red_top/base/6_final.odb"
+gds = "build/red_top/results/asap7/red_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/red_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/red_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+
+[[macro]]
+name = "red_tile"
+lef = "build/red_tile/results/asap7/red_tile/base/red_tile.lef"
+gds = "build/red_tile/results/asap7/red_tile/base/6_final.gds"
+lib = { slow = "build/red_tile/views/red_tile_slow.lib", fast = "build/red_tile/views/red_tile_fast.lib", typical = "build/red_tile/views/red_tile_typ.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and stitched after placement"
