@@ -67,13 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=skew",
-      "+test=ready",
-      "+test=errors",
-      "+test=special",
-      "+test=mask",
-      "+test=axil",
-      "+test=reset"
+      "+test=skew +seed=1",
+      "+test=skew +seed=2",
+      "+test=ready +seed=3",
+      "+test=errors +seed=4",
+      "+test=special +seed=5",
+      "+test=mask +seed=6",
+      "+test=axil +seed=7",
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=ready +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

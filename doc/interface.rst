@@ -248,8 +248,10 @@ It stops while ``rst_n`` is low.
 ``RESET_MIN_CYCLES`` (16) rising edges of ``clk``. It clears the buffers,
 pointers, alignment, tiles, egress FIFO and the registers (CTRL, MASK and the
 counters). It does not clear the AXI4-Lite handshake: an access accepted before
-the reset completes once ``s_axil_aclk`` runs again, and a read returns the
-register's reset value if the reset came between acceptance and response.
+the reset completes once ``s_axil_aclk`` runs again. A read returns the register's
+reset value if ``rst_n`` falls after the read is accepted and before the slave
+raises ``RVALID``. A response raised before that keeps its data, even where the
+master sees it only after the reset.
 
 ``s_axil_aresetn`` is the AXI4-Lite reset. It must be held low for at least 4
 rising edges of ``s_axil_aclk``, which only occur while ``rst_n`` is high. It

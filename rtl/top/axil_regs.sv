@@ -3,6 +3,7 @@ module axil_regs
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       rst_n_pin,
   input  logic                       axil_clk,
   input  logic                       axil_phase,
   input  logic                       s_axil_aresetn,
@@ -50,7 +51,6 @@ module axil_regs
   logic [AXIL_ADDR_BITS-1:2]       write_addr;
   logic [31:0]                     write_value;
   logic [3:0]                      write_strobe;
-  logic                            write_request;
   logic                            aw_take;
   logic                            w_take;
   logic                            write_issue;
@@ -58,8 +58,13 @@ module axil_regs
   logic                            w_full_next;
   logic                            bvalid_next;
   logic                            ar_take;
-  logic                            rvalid_next;
+  logic                            read_busy;
+  logic                            read_busy_next;
+  logic                            read_taken;
+  logic [AXIL_ADDR_BITS-1:2]       read_addr;
+  logic                            read_sample;
   logic [31:0]                     read_value;
+  logic [31:0]                     read_hold;
 
   logic                            write_apply;
   logic [AXIL_ADDR_BITS-1:0]       apply_addr;
@@ -68,7 +73,6 @@ module axil_regs
   logic [COUNTERS-1:0][31:0]       counter;
   logic [COUNTERS-1:0]             counter_clear;
   logic [PORTS:0]                  status;
-  logic                            core_reset_seen;
 
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
@@ -88,14 +92,12 @@ module axil_regs
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
-      write_request <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       s_axil_awready <= !aw_full_next && !bvalid_next;
       s_axil_wready <= !w_full_next && !bvalid_next;
       s_axil_bvalid <= bvalid_next;
-      write_request <= write_issue;
     end
   end
 
@@ -109,22 +111,39 @@ module axil_regs
     end
   end
 
-  // read channel, data taken at acceptance
+  // read channel: the registers are sampled in the clk cycle after acceptance, the same cycle
+  // in which a write accepted at that edge is applied, so a read and a write of one counter
+  // accepted together see exactly the value before the clear
   assign ar_take = s_axil_arvalid && s_axil_arready;
-  assign rvalid_next = ar_take || (s_axil_rvalid && !s_axil_rready);
+  assign read_busy_next = ar_take || (read_busy && !(s_axil_rvalid && s_axil_rready));
 
   always_ff @(posedge axil_clk) begin
     if (!s_axil_aresetn) begin
+      read_busy <= 1'b0;
+      read_taken <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= !rvalid_next;
-      s_axil_rvalid <= rvalid_next;
+      read_busy <= read_busy_next;
+      read_taken <= ar_take;
+      s_axil_arready <= !read_busy_next;
+      s_axil_rvalid <= read_taken || (s_axil_rvalid && !s_axil_rready);
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (ar_take) begin
+      read_addr <= s_axil_araddr[AXIL_ADDR_BITS-1:2];
+    end
+    if (read_taken && !rst_n_pin) begin
+      s_axil_rdata <= '0;
+    end else if (read_taken) begin
+      s_axil_rdata <= read_hold;
     end
   end
 
   always_comb begin
-    case ({s_axil_araddr[AXIL_ADDR_BITS-1:2], 2'b00})
+    case ({read_addr, 2'b00})
       REG_CTRL: read_value = {31'd0, enable};
       REG_MASK: read_value = {{(32-PORTS){1'b0}}, mask};
       REG_STATUS: read_value = {{(31-PORTS){1'b0}}, status};
@@ -136,24 +155,18 @@ module axil_regs
     endcase
   end
 
-  // a response held across a core reset returns the reset value, which is 0 for every register
-  always_ff @(posedge axil_clk) begin
-    if (ar_take) begin
-      s_axil_rdata <= read_value;
-    end else if (core_reset_seen) begin
-      s_axil_rdata <= '0;
-    end
-  end
-
-  // clk side: a write is applied in the clk cycle that follows the axil_clk edge issuing it
-  assign write_apply = write_request && !axil_phase;
+  // clk side: the first clk edge after an axil_clk edge applies a write and samples a read.
+  // A read held across a core reset takes the reset values, and so does one answered at the
+  // last axil_clk edge before the clock stops, since the master sees it only after the reset.
+  assign write_apply = write_issue && !axil_phase;
+  assign read_sample = read_taken && !axil_phase;
   assign apply_addr = {write_addr, 2'b00};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_reset_seen <= 1'b1;
-    end else if (axil_phase) begin
-      core_reset_seen <= 1'b0;
+      read_hold <= '0;
+    end else if (read_sample) begin
+      read_hold <= read_value;
     end
   end
 

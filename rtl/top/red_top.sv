@@ -229,6 +229,7 @@ module red_top
   axil_regs u_regs (
     .clk(clk),
     .rst_n(spine_rst_n),
+    .rst_n_pin(rst_n),
     .axil_clk(s_axil_aclk),
     .axil_phase(axil_phase),
     .s_axil_aresetn(s_axil_aresetn),
