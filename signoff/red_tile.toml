@@ -37,3 +37,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after placement"
+
+# the spine's SRAMs, simulated where the tile is tested in the top-level bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
