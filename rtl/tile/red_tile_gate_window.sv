@@ -15,6 +15,7 @@ module red_tile_gate_window
   localparam int COUNT_BITS = 5;
 
   logic [COUNT_BITS-1:0] count;
+  logic reset_held;
   logic enable;
 
   always_ff @(posedge clk) begin
@@ -31,8 +32,13 @@ module red_tile_gate_window
     end
   end
 
-  // reset opens the gate so that every synchronous reset behind it takes effect
-  assign enable = gate | (count != '0) | ~rst_n;
+  // reset opens the gate so that every synchronous reset behind it takes effect. The reset is
+  // registered first because the gate is clocked far earlier than the registers it feeds.
+  always_ff @(posedge clk) begin
+    reset_held <= ~rst_n;
+  end
+
+  assign enable = gate | (count != '0) | reset_held;
 
   clk_gate u_clk_gate (
     .clk(clk),
