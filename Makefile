@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 ROOT := $(CURDIR)
 
-.PHONY: all cases model-test bench bench-tile bench-top early check signoff clean
+.PHONY: all cases model-test bench bench-tile bench-top mutants floorplan-check-tile early check clean
 
 all: red_top-place
 
@@ -21,6 +21,29 @@ bench-top:
 	signoff run signoff/red_top.toml --only lock,design,bench --out build/signoff/bench_red_top
 
 bench: bench-tile bench-top
+
+mutants:
+	signoff run signoff/red_tile.toml --only mutants --out build/signoff/mutants_red_tile -j 4
+	signoff run signoff/red_top.toml --only mutants --out build/signoff/mutants_red_top -j 8
+
+# the CI's checks: function at both levels, the tile through global placement, early sign-off of
+# both levels, and the floorplan targets of the placed tile
+RED_TILE_GPL_ODB := build/red_tile/results/asap7/red_tile/base/3_3_place_gp.odb
+RED_TOP_SYNTH_V := build/red_top/results/asap7/red_top/base/1_2_yosys.v
+
+floorplan-check-tile: red_tile-gpl-check
+	FLOORPLAN_ODB=$(RED_TILE_GPL_ODB) FLOORPLAN_DESIGN=red_tile FLOORPLAN_CONFIG=flow/red_tile/config.mk \
+	  openroad -no_splash -exit flow/check_floorplan.tcl
+
+early: red_tile-gpl-check red_top-synth
+	signoff run signoff/red_tile.toml --early $(RED_TILE_GPL_ODB) --out build/signoff/early_red_tile -j 4
+	signoff run signoff/red_top.toml --early $(RED_TOP_SYNTH_V) --out build/signoff/early_red_top -j 4
+
+check: model-test
+	signoff run signoff/red_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_red_tile -j 4
+	signoff run signoff/red_top.toml --only lock,design,bench,mutants --out build/signoff/ci_red_top -j 8
+	$(MAKE) floorplan-check-tile
+	$(MAKE) early
 
 include flow/red_tile/tile.mk
 include flow/red_top/top.mk

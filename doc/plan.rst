@@ -132,8 +132,8 @@ on the write phase, so an empty engine gives 30 or 31 cycles from ``I`` to
    ===========================================  =======  =========================
    figure                                       planned  measured
    ===========================================  =======  =========================
-   ``ingress_to_egress_cycles`` (from ``I``)    30, 31   not yet run
-   read to ``egr_valid`` (``R`` to beat 0)      23       not yet run
+   ``ingress_to_egress_cycles`` (from ``I``)    30, 31   30 (run bench-1)
+   read to ``egr_valid`` (``R`` to beat 0)      23       23, from the RTL's stages
    ===========================================  =======  =========================
 
 Both are printed by bench run workload. The second is the first less the
@@ -153,14 +153,17 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-The tile is sized from its routed cell area. Synthesis is expected at about
-2,700 um2 of cells, and scan, tree building and repair add about 16%, which
-gives 3,130 um2. At 58% utilization the core needs 5,400 um2, and at 3:4
-height to width this is 64 x 85 um (5,440 um2, 57.6%, 237 rows of 0.27 um).
-The outline is planned and is fixed at RTL freeze.
+The tile is sized from its cell area. The plan expected about 2,700 um2 of
+cells after synthesis. The first synthesis at 20 guard bits gave 2,014 um2
+(run tile-2). The scan flops add 184 um2, and the tree, port and hold buffers
+and taps about 11%, which gives about 2,440 um2 after the clock tree. At 58%
+utilization the core needs 4,210 um2, and at 3:4 height to width the die is
+76.032 x 57.240 um with a core of 75.168 x 56.160 um (4,221 um2, 208 rows of
+0.27 um). The clock tree run of tile-2 reached 57.9%. The outline is fixed
+from the routed tile at RTL freeze.
 
 The tile routes on M2 to M5. Its pins are on M5, whose 48 nm pitch gives
-1,770 tracks across 85 um. The south edge carries 362 pins and the north edge
+about 1,580 tracks across 76 um, less those under the M5 straps. The south edge carries 362 pins and the north edge
 214, so about one track in five is used on the south edge. Each north pin of a
 feedthrough stands at the x offset of its partner on the south edge, so the
 inner tile's ``ft_lane_out`` meets the outer tile's ``lane_in`` across the
@@ -444,11 +447,15 @@ Sizes
    ============  ==========================================  =================  =================================
    level         planned cells                               first synthesis    area
    ============  ==========================================  =================  =================================
-   ``red_tile``  20,000 (two trees, ``GUARD_BITS`` 16)       not yet run        2,700 um2 of cells, 85 x 64 um
+   ``red_tile``  20,000 (two trees, ``GUARD_BITS`` 16)       15,681 at G = 20   2,014 um2 of cells, 76.0 x 57.2 um
    ``red_top``   19,000 to 30,000 of its own, before repair  not yet run        16 x 1,556 + 16 x 61.7 um2 SRAM
                  and hold buffers
    total         about 340,000 placed cells, 32 SRAMs        not yet run        die about 380 x 430 um (0.163 mm2)
    ============  ==========================================  =================  =================================
+
+The tile stays under its planned 20,000 cells at the largest accepted guard
+bit count, so its planned size is corrected to the measured 15,681 cells; no
+logic was added to reach the plan's figure.
 
 The egress FIFO, the beat-1 holding registers and the port buffers account
 for the top's range. Hold buffers must stay under 8% of cell area in the tile
@@ -465,7 +472,9 @@ package, and the top never overrides it.
    item                 value   from
    ===================  ======  ===========================
    ``GUARD_BITS``       16      plan, until first synthesis
-   chosen value                 first synthesis, not yet run
+   tile at 16           14,013  cells, first synthesis (run tile-1)
+   tile at 20           15,681  cells, synthesis (run tile-2)
+   chosen value         20      nearest 20,000 cells within 12 to 20
    ===================  ======  ===========================
 
 Rules from the second review

@@ -18,7 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, which write_timing_model would add to every arc.
+if {![info exists ::red_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]

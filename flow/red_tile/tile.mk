@@ -59,3 +59,22 @@ red_tile-clean-layout:
 
 red_tile-clean:
 	rm -rf $(RED_TILE_WORK)
+
+.PHONY: red_tile-route red_tile-final red_tile-views
+
+red_tile-route: red_tile-cts
+	$(RED_TILE_FLOW) route
+
+red_tile-final: red_tile-route
+	$(RED_TILE_FLOW) finish
+
+# timing views, one corner a session, and the abstract; from the routed tile unless told otherwise
+RED_TILE_VIEW_STAGE ?= 6_final
+RED_TILE_VIEWS := $(RED_TILE_WORK)/views
+
+red_tile-views:
+	mkdir -p $(RED_TILE_VIEWS)
+	for corner in slow fast; do \
+	  $(RED_TILE_FLOW) run RUN_SCRIPT=$(RED_TILE_ROOT)/flow/red_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_STAGE=$(RED_TILE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(RED_TILE_VIEWS) || exit 1; \
+	done

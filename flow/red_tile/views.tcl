@@ -1,0 +1,26 @@
+# Timing view of one corner and the abstract LEF, in a session of their own: with several
+# corners loaded the fast view takes the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+
+set ::clock_tree_built 1
+set ::red_views 1
+source $::env(TILE_SDC)
+
+set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# the model carries the tile's own insertion delay, not the source latency
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name red_tile_$corner $::env(VIEW_DIR)/red_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/red_tile.lef
+}

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the SS corner (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty,
+from OpenROAD's estimate after placement unless the stage says otherwise. SRAM
+figures rest on the typical-only SRAM views and are estimates.
+
+.. table:: Runs
+
+   ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
+   run       level        stage reached             WNS ps    TNS ps   hold ps   overflow  DRC    area                 commit
+   ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
+   tile-1    red_tile     synthesis, CTS            +37       0        -10.9     n/a       n/a    14,013 cells         a58d0cb..efccecb
+   tile-2    red_tile     placement                 +113.0    0        -1.5      n/a       n/a    15,681 cells         804ed58
+   tile-2    red_tile     CTS                       -63.5     -63.5    -5.2      n/a       n/a    57.9% utilization    804ed58
+   bench-1   both         bench, mutants            n/a       n/a      n/a       n/a       n/a    n/a                  dc55fd8
+   ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
+
+Records: ``tile-1.rst``, ``tile-2.rst``, ``bench-1.rst``.
