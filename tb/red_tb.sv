@@ -1337,6 +1337,250 @@ module red_tb;
     $display("%s: %0d own blocks matched", what, ref_matched);
   endtask
 
+  // own blocks with chosen elements and scales, every port sending
+  task automatic enqueue_given_block(input int seq, input logic [PORTS-1:0][255:0] data,
+                                     input logic [PORTS-1:0][7:0] scale);
+    beat_t beat;
+    seq = seq & 8191;
+    ref_data[seq] = data;
+    ref_scale[seq] = scale;
+    ref_optional[seq] = 1'b0;
+    for (int p = 0; p < port_count; p++) begin
+      beat.side = {13'(seq), scale[p]};
+      beat.delay = '0;
+      beat.data = data[p][127:0];
+      port_queue[p].push_back(beat);
+      beat.data = data[p][255:128];
+      port_queue[p].push_back(beat);
+    end
+  endtask
+
+  // ports 12 to 14 sit below the block scale so their leaves land on root bits 0, 6 and FINE_TOP,
+  // which keeps every tree shift exact and lets one element hold any root within reach
+  localparam int FINE_TOP = GUARD_BITS < 13 ? GUARD_BITS : 13;
+
+  function automatic logic [PORTS-1:0][7:0] root_layout_scales(input int block_scale);
+    logic [PORTS-1:0][7:0] scale;
+    for (int p = 0; p < port_count; p++) begin
+      scale[p] = 8'(block_scale);
+    end
+    scale[12] = 8'(block_scale - GUARD_BITS + FINE_TOP);
+    scale[13] = 8'(block_scale - GUARD_BITS + 6);
+    scale[14] = 8'(block_scale - GUARD_BITS);
+    return scale;
+  endfunction
+
+  function automatic bit place_root(inout logic [PORTS-1:0][255:0] data, input int element, input longint root);
+    longint coarse;
+    longint fine;
+    longint take;
+    coarse = root >>> GUARD_BITS;
+    fine = root - (coarse <<< GUARD_BITS);
+    data[12][8*element +: 8] = 8'(fine >> FINE_TOP);
+    data[13][8*element +: 8] = 8'((fine >> 6) & ((longint'(1) << (FINE_TOP - 6)) - 1));
+    data[14][8*element +: 8] = 8'(fine & 63);
+    for (int p = 0; p < port_count; p++) begin
+      if (p >= 12 && p <= 14) begin
+        continue;
+      end
+      take = coarse > 127 ? 127 : (coarse < -128 ? -128 : coarse);
+      data[p][8*element +: 8] = 8'(take);
+      coarse = coarse - take;
+    end
+    return coarse == 0;
+  endfunction
+
+  function automatic bit root_in_reach(input longint root);
+    longint coarse;
+    coarse = root >>> GUARD_BITS;
+    return coarse <= 13 * 127 && coarse >= -13 * 128;
+  endfunction
+
+  // rounding at every shift
+  // a tie must stay even even when quotient or sign bits are set, and a lone sticky bit must round up;
+  // quotients 126 and -126 put both signs into every tile
+  task automatic enqueue_rounding_blocks(inout int seq, inout int blocks);
+    logic [PORTS-1:0][255:0] data;
+    logic [PORTS-1:0][7:0] scale;
+    longint root;
+    longint quotient;
+    bit reached;
+    int s;
+
+    s = 1;
+    while (s + 7 <= ROOT_BITS - 1 && root_in_reach(longint'(127) <<< s) && root_in_reach(-(longint'(127) <<< s))) begin
+      for (int j = -2; j <= s - 2; j++) begin
+        reached = 1'b1;
+        scale = root_layout_scales(GUARD_BITS + random_range(0, 60));
+        for (int i = 0; i < element_count; i++) begin
+          if (j == -2) begin
+            // mixed even quotients and signs, a tie in every element
+            quotient = 2 * random_range(33, 63);
+            if (random_percent(50)) begin
+              quotient = -quotient;
+            end
+          end else begin
+            quotient = i < element_count / 2 ? 126 : -126;
+          end
+          root = (quotient <<< s) + (longint'(1) <<< (s - 1));
+          if (j >= 0) begin
+            root = root + (longint'(1) <<< j);
+          end
+          reached = reached & place_root(data, i, root);
+        end
+        if (!reached) begin
+          fail($sformatf("rounding block for shift %0d pattern %0d cannot be built", s, j));
+        end
+        enqueue_given_block(seq, data, scale);
+        seq++;
+        blocks++;
+      end
+      s++;
+    end
+  endtask
+
+  // leading-one position of every length
+  // the largest root sits in one tile with its other element zero and the rest far below it, so that
+  // a detector missing a bit lowers the block's L
+  task automatic enqueue_lead_blocks(inout int seq, inout int blocks);
+    logic [PORTS-1:0][255:0] data;
+    logic [PORTS-1:0][7:0] scale;
+    longint magnitude;
+    longint other_limit;
+    longint root;
+    int lead_element;
+    bit reached;
+
+    for (int k = 1; k <= ROOT_BITS - 1; k++) begin
+      magnitude = longint'(1) <<< (k - 1);
+      for (int variant = 0; variant < 3; variant++) begin
+        case (variant)
+          0: root = magnitude;
+          1: root = -magnitude - 1;
+          default: root = 2 * magnitude - 1;
+        endcase
+        if (!root_in_reach(root)) begin
+          continue;
+        end
+        lead_element = (5 * k + 11 * variant) % element_count;
+        other_limit = magnitude >>> 3;
+        reached = 1'b1;
+        scale = root_layout_scales(GUARD_BITS + (7 * k + variant) % 50);
+        for (int i = 0; i < element_count; i++) begin
+          if (i == lead_element) begin
+            reached = reached & place_root(data, i, root);
+          end else if (i == (lead_element ^ (element_count / 2)) || other_limit == 0) begin
+            reached = reached & place_root(data, i, 0);
+          end else begin
+            reached = reached & place_root(data, i, longint'(random_word()) % (2 * other_limit) - other_limit);
+          end
+        end
+        if (!reached) begin
+          fail($sformatf("leading-one block for length %0d variant %0d cannot be built", k, variant));
+        end
+        enqueue_given_block(seq, data, scale);
+        seq++;
+        blocks++;
+      end
+    end
+  endtask
+
+  // scale floor, with small roots from ports 8-15 below a block scale around GUARD_BITS
+  task automatic enqueue_floor_blocks(inout int seq, inout int blocks);
+    logic [PORTS-1:0][255:0] data;
+    logic [PORTS-1:0][7:0] scale;
+    int bits [4] = '{0, 1, 3, 6};
+    int variants;
+
+    variants = 4;
+    for (int e = 0; e <= GUARD_BITS + 14; e++) begin
+      for (int v = 0; v < variants; v++) begin
+        for (int p = 0; p < port_count; p++) begin
+          scale[p] = p < port_count / 2 ? 8'(e) : 8'(e >= GUARD_BITS ? e - GUARD_BITS : 0);
+          for (int i = 0; i < element_count; i++) begin
+            if (p < port_count / 2 || bits[v] == 0) begin
+              data[p][8*i +: 8] = 8'h00;
+            end else begin
+              data[p][8*i +: 8] = 8'(random_range(-(1 << bits[v]), (1 << bits[v]) - 1));
+            end
+          end
+        end
+        enqueue_given_block(seq, data, scale);
+        seq++;
+        blocks++;
+      end
+    end
+  endtask
+
+  task automatic arithmetic_corners();
+    int seq;
+    int blocks;
+    int rounding;
+    int lead;
+
+    reset_both();
+    configure(1'b1, 16'hffff);
+    start_ref(16'hffff);
+    seq = random_range(0, 8191);
+    blocks = 0;
+    enqueue_rounding_blocks(seq, blocks);
+    rounding = blocks;
+    enqueue_lead_blocks(seq, blocks);
+    lead = blocks - rounding;
+    enqueue_floor_blocks(seq, blocks);
+    wait_sent("arithmetic corners");
+    wait_idle("arithmetic corners");
+    check_ref_done("arithmetic corners");
+    read_counters_expect(0, 0, 32'(blocks), 0, "arithmetic corners");
+    configure(1'b0, 16'h0);
+    wait_idle("arithmetic corners drain");
+    check_full_credits("arithmetic corners");
+    check_mode = CHECK_NONE;
+    $display("arithmetic corners: %0d rounding, %0d leading-one and %0d scale floor blocks", rounding, lead,
+             blocks - rounding - lead);
+  endtask
+
+  // a port that joins between a misaligned compare and its drops was not compared and must keep its
+  // buffer; port 2 completes a held block k cycles after ports 0 and 1 send heads one apart, and it
+  // takes part in the next block only if it joined before that decision
+  task automatic join_during_drop();
+    beat_t held;
+    int seq;
+    int sweeps;
+
+    sweeps = 24;
+    reset_both();
+    configure(1'b1, 16'h0003);
+    start_ref(16'h0007);
+    ref_masks.push_back(16'h0003);
+    seq = random_range(0, 8191);
+    for (int k = 0; k < sweeps; k++) begin
+      held.side = {13'(seq + 4096), 8'(random_range(0, 254))};
+      held.data = {random_word(), random_word(), random_word(), random_word()};
+      held.delay = '0;
+      port_queue[2].push_back(held);
+      wait_sent("held beat 0");
+      axil_write(REG_MASK, 32'h0007, 4'hf);
+      step(4);
+
+      enqueue_own_block(seq, 16'h0001, 1'b0);
+      held.delay = 16'(k);
+      port_queue[2].push_back(held);
+      enqueue_own_block(seq + 1, 16'h0007, 1'b1, 6, 0);
+      wait_sent("join during drop");
+      wait_idle("join during drop");
+      axil_write(REG_MASK, 32'h0003, 4'hf);
+      wait_idle("port 2 leaving");
+      seq = (seq + 2) & 8191;
+    end
+    check_ref_done("join during drop");
+    read_counters_expect(0, 32'(sweeps), 32'(sweeps), 0, "join during drop");
+    configure(1'b0, 16'h0);
+    wait_idle("join during drop drain");
+    check_full_credits("join during drop");
+    check_mode = CHECK_NONE;
+  endtask
+
   // background source of own blocks for every port
   bit traffic_on = 1'b0;
   int traffic_seq = 0;
@@ -1519,12 +1763,14 @@ module red_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 75;
     run_case("sideband", TIMING_SKEW);
+    join_during_drop();
   endtask
 
   task automatic test_special();
     run_case("full_scale", TIMING_ALIGNED);
     run_case("nan", TIMING_ALIGNED);
     run_case("full_scale", TIMING_SKEW);
+    arithmetic_corners();
   endtask
 
   task automatic test_mask();
