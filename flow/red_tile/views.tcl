@@ -1,5 +1,6 @@
 # Timing view of one corner and the abstract LEF, in a session of their own: with several
 # corners loaded the fast view takes the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 
