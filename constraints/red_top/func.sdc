@@ -1,0 +1,95 @@
+source /opt/signoff/sdc.tcl
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+
+# axil_clk
+# Generated on the output of the divider's clock gate, which passes every second clk pulse: high
+# for a quarter of its period, rising with clk. The gate is found as the one clock gate in the
+# fan-in of s_axil_aclk, so the clock needs no hierarchical name.
+set divider_gate {}
+foreach cell [get_fanin -to [get_ports s_axil_aclk] -flat -only_cells] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend divider_gate $cell
+  }
+}
+if {[llength $divider_gate] != 1} {
+  error "func.sdc: expected one clock gate ahead of s_axil_aclk, found [llength $divider_gate]"
+}
+set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
+create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} $divider_output
+
+# s_axil_aclk
+# Forwarded to the AXI4-Lite master, whose port timing counts from this pin.
+create_generated_clock -name s_axil_aclk -source $divider_output -divide_by 1 [get_ports s_axil_aclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their delays carry 10%.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x21}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set core_outside [at_mean_arrival clk]
+set axil_outside [at_mean_arrival s_axil_aclk]
+
+# ingress
+set ingress_inputs [get_ports {ing_valid[*] ing_data[*] ing_side[*]}]
+set_input_delay {*}$core_outside -max 550 $ingress_inputs
+set_input_delay {*}$core_outside -min 0 $ingress_inputs
+set_output_delay {*}$core_outside -max 550 [get_ports {ing_credit[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ing_credit[*]}]
+
+# egress
+set_input_delay {*}$core_outside -max 450 [get_ports egr_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports egr_ready]
+set egress_outputs [get_ports {egr_valid egr_data[*] egr_side[*]}]
+set_output_delay {*}$core_outside -max 450 $egress_outputs
+set_output_delay {*}$core_outside -min 0 $egress_outputs
+
+# reset
+set_input_delay {*}$core_outside -max 500 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
+# scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 500 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+
+# scan_en stays low in this mode and changes only around a shift, which the tester holds
+# for many shift cycles of 10 clk periods each. Its fanout to every flop gets ten cycles, so
+# that the flow leaves it free (and repairs hold on the shift paths) without building a
+# 1 GHz tree for a static signal.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# AXI4-Lite
+set axil_inputs [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*]
+                            s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+                             s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay {*}$axil_outside -max 800 $axil_inputs
+set_input_delay {*}$axil_outside -min 0 $axil_inputs
+set_output_delay {*}$axil_outside -max 800 $axil_outputs
+set_output_delay {*}$axil_outside -min 0 $axil_outputs
+
+# The forwarded clock is no data and no path ends at its port. It carries the interface's output
+# budget only so that every output port has one.
+set_output_delay {*}$axil_outside -max 800 [get_ports s_axil_aclk]
+set_output_delay {*}$axil_outside -min 0 [get_ports s_axil_aclk]

@@ -1,0 +1,83 @@
+export PLATFORM = asap7
+export DESIGN_NAME = red_top
+export DESIGN_NICKNAME = red_top
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/red_top
+export TOP_FLOW
+
+# hardened tile, from the tile's own flow
+RED_TILE_LEF ?= $(TOP_ROOT)/build/red_tile/views/red_tile.lef
+RED_TILE_LIB_SLOW ?= $(TOP_ROOT)/build/red_tile/views/red_tile_slow.lib
+RED_TILE_LIB_FAST ?= $(TOP_ROOT)/build/red_tile/views/red_tile_fast.lib
+
+# memories, typical view only
+SRAM_NAMES = fakeram7_64x256 fakeram7_64x21
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+RED_TOP_SOURCES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(TOP_ROOT)/rtl/common/red_pkg.sv \
+                       $(TOP_ROOT)/rtl/common/clk_gate.sv \
+                       $(RED_TOP_SOURCES)
+export SDC_FILE = $(TOP_ROOT)/constraints/red_top/func.sdc
+export TOP_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(RED_TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(RED_TILE_LIB_SLOW)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(TOP_FLOW)/synth.tcl
+export TOP_GATE_MIN_FLOPS = 8
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(RED_TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(RED_TILE_LIB_FAST)
+
+# floorplan: four tile columns, two tile rows each side of the spine, edge strips north and south
+# The column channel is 18 x 0.432 um, so every tile origin stays on the M5 track and site
+# grids; the row channel is 29 rows and each edge strip 23.
+export DIE_AREA = 0 0 362.016 429.84
+export CORE_AREA = 0 0 362.016 429.84
+export TOP_EDGE_STRIP = 6.21
+export TOP_ROW_CHANNEL = 7.83
+export TOP_COLUMN_CHANNEL = 7.776
+export SKIP_REPAIR_TIE_FANOUT = 1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_TAPCELL_TCL = $(TOP_FLOW)/channels.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/ties.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/tile_bands.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The SRAMs' clock pins come off the macro tree before the tree is built and join the register
+# tree after it, clocked about 40 ps ahead of their port_buf flops, so that their 50 ps hold
+# needs few buffers. The port budgets are read again after the tree (SKIP_CTS_REPAIR_TIMING).
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# reports
+# The stock timing reports after each step took 11 minutes of the 12 of resizing, and the
+# placed design's timing is reported by place_timing.tcl.
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

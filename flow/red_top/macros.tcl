@@ -1,0 +1,151 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+set column_channel $::env(TOP_COLUMN_CHANNEL)
+set row_channel $::env(TOP_ROW_CHANNEL)
+set edge_strip $::env(TOP_EDGE_STRIP)
+set sram_grid 2.16
+set site 0.054
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "macros: no master $name"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# macro instances of one master, by the first index in their name
+proc macros_by_index {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    if {![regexp $pattern [$inst getName] -> index]} {
+      error "macros: [$inst getName] has no index"
+    }
+    dict set found $index $inst
+  }
+  return $found
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# tiles
+lassign [master_size red_tile] tile_width tile_height
+set tiles [macros_by_index red_tile {gen_tile\\?\[(\d+)}]
+if {[dict size $tiles] != 16} {
+  error "macros: [dict size $tiles] tiles, expected 16"
+}
+set row_width [expr {4 * $tile_width + 3 * $column_channel}]
+if {abs($row_width - $die_width) > 0.001} {
+  error "macros: tile columns span $row_width um on a die $die_width um wide"
+}
+set spine_bottom [expr {$edge_strip + 2 * $tile_height + $row_channel}]
+set spine_top [expr {$die_height - $spine_bottom}]
+
+# Inner tiles k (0-3 north, 8-11 south) face the spine, outer tile k+4 stands beyond inner k.
+# South tiles are mirrored about x, so that their spine-facing edge is on top.
+dict for {k inst} $tiles {
+  set x [expr {($k % 4) * ($tile_width + $column_channel)}]
+  switch [expr {$k / 4}] {
+    0 { place $inst $x $spine_top R0 }
+    1 { place $inst $x [expr {$spine_top + $tile_height + $row_channel}] R0 }
+    2 { place $inst $x [expr {$spine_bottom - $tile_height}] MX }
+    3 { place $inst $x $edge_strip MX }
+  }
+}
+
+# Port SRAMs: two rows of four facing pairs, the left one mirrored so that both pin edges
+# face the pair's port_buf logic between them. Ports 0-3 and 8-11 are in the north row, 4-7
+# and 12-15 in the south; 0-7 west, 8-15 east. The edge columns hold the ingress registers.
+lassign [master_size fakeram7_64x256] data_width data_height
+lassign [master_size fakeram7_64x21] side_width side_height
+set pair_gap 18.36
+set pair_spacing 0.432
+set edge_column 5.4
+set row_clearance 5.4
+set band_clearance 1.08
+set pair_width [expr {2 * $data_width + $pair_gap}]
+set middle [expr {$die_width - 2 * $edge_column - 4 * $pair_width - 2 * $pair_spacing}]
+if {$middle < 0} {
+  error "macros: four SRAM pairs need [expr {4 * $pair_width}] um between the edge columns"
+}
+set centres [list \
+  [expr {$edge_column + 0.5 * $pair_width}] \
+  [expr {$edge_column + 1.5 * $pair_width + $pair_spacing}] \
+  [expr {$die_width - $edge_column - 1.5 * $pair_width - $pair_spacing}] \
+  [expr {$die_width - $edge_column - 0.5 * $pair_width}]]
+set north_y [snap_down [expr {$spine_top - $row_clearance - $data_height}] $sram_grid]
+set south_y [snap_up [expr {$spine_bottom + $row_clearance}] $sram_grid]
+
+# Each 64x21 stands in the central band under (or over) its 64x256, pin edges in line.
+set north_side_y [snap_down [expr {$north_y - $band_clearance - $side_height}] $sram_grid]
+set south_side_y [snap_up [expr {$south_y + $data_height + $band_clearance}] $sram_grid]
+if {$north_side_y - ($south_side_y + $side_height) < 10.0} {
+  error "macros: the central band keeps under 10 um clear of SRAMs"
+}
+
+set data_srams [macros_by_index fakeram7_64x256 {gen_port\\?\[(\d+)}]
+set side_srams [macros_by_index fakeram7_64x21 {gen_port\\?\[(\d+)}]
+if {[dict size $data_srams] != 16 || [dict size $side_srams] != 16} {
+  error "macros: [dict size $data_srams] 64x256 and [dict size $side_srams] 64x21, expected 16 each"
+}
+for {set port 0} {$port < 16} {incr port} {
+  set north [expr {$port % 8 < 4}]
+  set pair [expr {2 * ($port / 8) + ($port % 4) / 2}]
+  set centre [lindex $centres $pair]
+  if {$port % 2 == 0} {
+    set pin_edge [snap_down [expr {$centre - 0.5 * $pair_gap}] $site]
+    set data_x [expr {$pin_edge - $data_width}]
+    set side_x [expr {$pin_edge - $side_width}]
+    set orientation MY
+  } else {
+    set pin_edge [snap_up [expr {$centre + 0.5 * $pair_gap}] $site]
+    set data_x $pin_edge
+    set side_x $pin_edge
+    set orientation R0
+  }
+  place [dict get $data_srams $port] $data_x [expr {$north ? $north_y : $south_y}] $orientation
+  place [dict get $side_srams $port] $side_x [expr {$north ? $north_side_y : $south_side_y}] $orientation
+}
+
+# placed as planned, inside the die and clear of each other
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "macros: [$inst getName] leaves the die"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+puts "macros: 16 tiles, spine from $spine_bottom to $spine_top um, SRAM rows at $south_y and $north_y um, $middle um between the halves"

@@ -1,0 +1,37 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The switch feeds the top through bumps on its M9 straps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# straps
+# M5 runs only in the spine and edge strips, where it also crosses the SRAMs' M4 supply pins. M6
+# is kept sparse because it carries the lane buses over the SRAM rows.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 12.5 -offset 3.0
+
+# Vias above M6 at the tool's default cut pitch break the V6 and V8 spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tiles: their M5 straps meet the top's M6
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells red_tile
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# SRAMs: their M4 supply pins meet the top's M5
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x21}
+add_pdn_connect -grid srams -layers {M4 M5}

@@ -1,0 +1,42 @@
+RED_TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RED_TOP_WORK := $(RED_TOP_ROOT)/build/red_top
+RED_TOP_RESULTS := $(RED_TOP_WORK)/results/asap7/red_top/base
+RED_TOP_CORES ?= 6
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line, with
+# DFFHQx4 added: it is Yosys's choice of flop and has no scan twin.
+RED_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RED_TOP_FLOW = mkdir -p $(RED_TOP_WORK) && cd $(RED_TOP_WORK) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(RED_TOP_ROOT)/flow/red_top/config.mk \
+    WORK_HOME=$(RED_TOP_WORK) \
+    NUM_CORES=$(RED_TOP_CORES) \
+    DONT_USE_CELLS='$(RED_TOP_DONT_USE)'
+
+.PHONY: red_top-synth red_top-floorplan red_top-place red_top-place-timing red_top-congestion red_top-images red_top-clean
+
+red_top-synth:
+	$(RED_TOP_FLOW) synth
+
+red_top-floorplan:
+	$(RED_TOP_FLOW) floorplan
+
+red_top-place:
+	$(RED_TOP_FLOW) place
+
+red_top-place-timing:
+	$(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
+
+red_top-congestion:
+	$(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+red_top-images:
+	for stage in 2_floorplan 3_place; do \
+	  TOP_IMAGE_ODB=$(RED_TOP_RESULTS)/$$stage.odb TOP_IMAGE_BOXES=$(RED_TOP_WORK)/$$stage.boxes \
+	    openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/images.tcl && \
+	  $(PYTHON_EXE) $(RED_TOP_ROOT)/flow/red_top/images.py $(RED_TOP_WORK)/$$stage.boxes $(RED_TOP_WORK)/$$stage.png || exit 1; \
+	done
+
+red_top-clean:
+	rm -rf $(RED_TOP_WORK)
