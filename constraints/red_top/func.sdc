@@ -70,12 +70,8 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 500 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 
-# scan_en stays low in this mode and changes only around a shift, which the tester holds
-# for many shift cycles of 10 clk periods each. Its fanout to every flop gets ten cycles, so
-# that the flow leaves it free (and repairs hold on the shift paths) without building a
-# 1 GHz tree for a static signal.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# scan enable is held low in functional operation; shift paths are timed in the shift mode
+set_case_analysis 0 [get_ports scan_en]
 set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -65,6 +65,7 @@ module axil_regs
   logic                            read_sample;
   logic [31:0]                     read_value;
   logic [31:0]                     read_hold;
+  logic                            reset_pin_held;
 
   logic                            write_apply;
   logic [AXIL_ADDR_BITS-1:0]       apply_addr;
@@ -135,7 +136,7 @@ module axil_regs
     if (ar_take) begin
       read_addr <= s_axil_araddr[AXIL_ADDR_BITS-1:2];
     end
-    if (read_taken && !rst_n_pin) begin
+    if (read_taken && !reset_pin_held) begin
       s_axil_rdata <= '0;
     end else if (read_taken) begin
       s_axil_rdata <= read_hold;
@@ -157,10 +158,15 @@ module axil_regs
 
   // clk side: the first clk edge after an axil_clk edge applies a write and samples a read.
   // A read held across a core reset takes the reset values, and so does one answered at the
-  // last axil_clk edge before the clock stops, since the master sees it only after the reset.
+  // last axil_clk edge before the clock stops once the reset has been registered, since the
+  // master sees it only after the reset.
   assign write_apply = write_issue && !axil_phase;
   assign read_sample = read_taken && !axil_phase;
   assign apply_addr = {write_addr, 2'b00};
+
+  always_ff @(posedge clk) begin
+    reset_pin_held <= rst_n_pin;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
