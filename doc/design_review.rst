@@ -46,10 +46,10 @@ must show the fix.
      - With both resets low and released together, ``axil_clk`` is stopped
        throughout, so the synchronous AXI4-Lite reset never acts.
      - high
-     - The core reset, stretched until two ``axil_clk`` edges after
-       ``rst_n`` rises, clears the AXI4-Lite registers, and
-       ``s_axil_aresetn`` stays low 4 edges after ``rst_n`` rises at
-       power-up.
+     - The AXI4-Lite registers live in the ``clk`` domain and the core
+       reset clears them there. The handshake is reset by
+       ``s_axil_aresetn`` alone, which must stay low for 4 ``s_axil_aclk``
+       edges after ``rst_n`` rises at power-up.
      - bench run reset, bench run axil, four-state simulation
    * - R5
      - Dispatch drives the tile gate requests low in reset, so flops behind
@@ -140,8 +140,8 @@ the plan.
    * - 3
      - A core reset alone clears the AXI4-Lite handshake while a master
        waits for a response, which then never comes.
-     - yes, the stretched core reset cleared the whole AXI4-Lite domain
-     - The stretched core reset clears the registers only. An accepted
+     - yes, the plan's core reset cleared the whole AXI4-Lite domain
+     - The core reset clears the registers only. An accepted
        access completes when ``s_axil_aclk`` restarts.
      - bench run axil, bench run reset
    * - 4

@@ -402,7 +402,7 @@ which ``rst_n`` is sampled low.
    1      south strip, next to the pin                ingress valid and credit registers, ``egr_valid``,    E1
                                                       divider phase flop
    2      centre of the band                          ``align``, ``dispatch``, ``bmax_merge``, ``egress``,  E2
-                                                      ``axil_regs`` stretch counter
+                                                      ``axil_regs`` registers and counters
    3      one register per SRAM pair and per tile     ``port_buf``, the tiles' ``rst_n`` pins               E3
    =====  ==========================================  ====================================================  ===============
 
@@ -420,9 +420,8 @@ comes two ``clk`` edges after the first edge that samples it high, and the
 port buffers leave reset one edge later. ``CREDIT_START_DELAY`` (8) covers
 the three stages and the credit output register with 4 cycles to spare.
 
-The stretched core reset clears the AXI4-Lite registers until two
-``axil_clk`` edges after ``rst_n`` rises. It does not touch the AXI4-Lite
-handshake. ``s_axil_aresetn`` resets the handshake alone. The minimum lengths
+The core reset clears the AXI4-Lite registers, which are held in the
+``clk`` domain. It does not touch the AXI4-Lite handshake. ``s_axil_aresetn`` resets the handshake alone. The minimum lengths
 of both resets are given in Interface of Itajai-RED, section Clocks and
 resets.
 
