@@ -15,7 +15,7 @@ figures rest on the typical-only SRAM views and are estimates.
    tile-2    red_tile     placement                 +113.0    0        -1.5      n/a       n/a    15,681 cells         804ed58
    tile-2    red_tile     CTS                       -63.5     -63.5    -5.2      n/a       n/a    57.9% utilization    804ed58
    bench-1   both         bench, mutants            n/a       n/a      n/a       n/a       n/a    n/a                  dc55fd8
-   top-1     red_top      placement                 -379.7    -24502.9 n/a       not run   n/a    47,255 cells         efccecb
+   top-1     red_top      placement                 -379.7    -24502.9 n/a       not run   n/a    47,255 cells         dc55fd8
    ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
 
 Records: ``tile-1.rst``, ``tile-2.rst``, ``bench-1.rst``, ``top-1.rst``.
