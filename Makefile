@@ -38,7 +38,7 @@ floorplan-check-tile: red_tile-gpl-check
 # the top's synthesis reads the tile's timing view; without a routed tile it is written from the
 # tile's global placement
 early: red_tile-gpl-check
-	test -f build/red_tile/views/red_tile_slow.lib || $(MAKE) red_tile-views RED_TILE_VIEW_STAGE=3_3_place_gp
+	test -f build/red_tile/views/red_tile_typ.lib || $(MAKE) red_tile-views RED_TILE_VIEW_STAGE=3_3_place_gp
 	$(MAKE) red_top-synth
 	signoff run signoff/red_tile.toml --early $(RED_TILE_GPL_ODB) --out build/signoff/early_red_tile -j 4
 	signoff run signoff/red_top.toml --early $(RED_TOP_SYNTH_V) --out build/signoff/early_red_top -j 4

@@ -25,7 +25,7 @@ name = "fakeram7_64x21"
 name = "red_tile"
 lef = "build/red_tile/views/red_tile.lef"
 gds = "build/red_tile/results/asap7/red_tile/base/6_final.gds"
-lib = { slow = "build/red_tile/views/red_tile_slow.lib", fast = "build/red_tile/views/red_tile_fast.lib" }
+lib = { slow = "build/red_tile/views/red_tile_slow.lib", fast = "build/red_tile/views/red_tile_fast.lib", typical = "build/red_tile/views/red_tile_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,6 +26,8 @@ export TILE_GATE_MIN_FLOPS = 8
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# typical, for the timing view that sign-off's typical corner reads
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
 # the core holds the cells at 58% after the clock tree: 2,014 um2 at synthesis, 184 um2 more
