@@ -14,8 +14,9 @@ figures rest on the typical-only SRAM views and are estimates.
    tile-1    red_tile     synthesis, CTS            +37       0        -10.9     n/a       n/a    14,013 cells         a58d0cb..efccecb
    tile-2    red_tile     placement                 +113.0    0        -1.5      n/a       n/a    15,681 cells         804ed58
    tile-2    red_tile     CTS                       -63.5     -63.5    -5.2      n/a       n/a    57.9% utilization    804ed58
+   tile-3    red_tile     routed, GDS               +31.8     0        +1.8      0         0      57.9% utilization    cb8a4c1
    bench-1   both         bench, mutants            n/a       n/a      n/a       n/a       n/a    n/a                  dc55fd8
    top-1     red_top      placement                 -379.7    -24502.9 n/a       not run   n/a    47,255 cells         dc55fd8
    ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
 
-Records: ``tile-1.rst``, ``tile-2.rst``, ``bench-1.rst``, ``top-1.rst``.
+Records: ``tile-1.rst``, ``tile-2.rst``, ``tile-3.rst``, ``bench-1.rst``, ``top-1.rst``. The DRC column counts the router's violations.

@@ -78,3 +78,6 @@ red_tile-views:
 	  $(RED_TILE_FLOW) run RUN_SCRIPT=$(RED_TILE_ROOT)/flow/red_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_STAGE=$(RED_TILE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(RED_TILE_VIEWS) || exit 1; \
 	done
+
+red_tile-final-timing: red_tile-final
+	$(RED_TILE_FLOW) run RUN_SCRIPT=$(RED_TILE_ROOT)/flow/red_tile/final_timing.tcl RUN_LOG_NAME_STEM=final_timing
