@@ -14,7 +14,7 @@ RED_TOP_FLOW = mkdir -p $(RED_TOP_WORK) && cd $(RED_TOP_WORK) && \
     NUM_CORES=$(RED_TOP_CORES) \
     DONT_USE_CELLS='$(RED_TOP_DONT_USE)'
 
-.PHONY: red_top-synth red_top-floorplan red_top-place red_top-place-timing red_top-congestion red_top-images red_top-clean
+.PHONY: red_top-synth red_top-floorplan red_top-place red_top-place-repair red_top-place-timing red_top-congestion red_top-images red_top-clean
 
 red_top-synth:
 	$(RED_TOP_FLOW) synth
@@ -25,6 +25,9 @@ red_top-floorplan:
 red_top-place:
 	$(RED_TOP_FLOW) place
 
+red_top-place-repair:
+	$(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+
 red_top-place-timing:
 	$(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
 
@@ -32,7 +35,7 @@ red_top-congestion:
 	$(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
 red_top-images:
-	for stage in 2_floorplan 3_place; do \
+	for stage in 2_floorplan 3_place 3_6_place_repair_timing; do \
 	  TOP_IMAGE_ODB=$(RED_TOP_RESULTS)/$$stage.odb TOP_IMAGE_BOXES=$(RED_TOP_WORK)/$$stage.boxes \
 	    openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/images.tcl && \
 	  $(PYTHON_EXE) $(RED_TOP_ROOT)/flow/red_top/images.py $(RED_TOP_WORK)/$$stage.boxes $(RED_TOP_WORK)/$$stage.png || exit 1; \
