@@ -17,6 +17,7 @@ figures rest on the typical-only SRAM views and are estimates.
    tile-3    red_tile     routed, GDS               +31.8     0        +1.8      0         0      57.9% utilization    cb8a4c1
    bench-1   both         bench, mutants            n/a       n/a      n/a       n/a       n/a    n/a                  dc55fd8
    top-1     red_top      placement                 -379.7    -24502.9 n/a       not run   n/a    47,255 cells         dc55fd8
+   top-2     red_top      placement                 -292.7    -22883.9 n/a       not run   n/a    n/a                  df9d667
    ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
 
-Records: ``tile-1.rst``, ``tile-2.rst``, ``tile-3.rst``, ``bench-1.rst``, ``top-1.rst``. The DRC column counts the router's violations.
+Records: ``tile-1.rst``, ``tile-2.rst``, ``tile-3.rst``, ``bench-1.rst``, ``top-1.rst``, ``top-2.rst``. The DRC column counts the router's violations.
