@@ -41,11 +41,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(RED_TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(RED_TILE_LIB_FAST)
 
-# floorplan: four tile columns, two tile rows each side of the spine, edge strips north and south
-# The column channel is 18 x 0.432 um, so every tile origin stays on the M5 track and site
-# grids; the row channel is 29 rows and each edge strip 23.
-export DIE_AREA = 0 0 362.016 429.84
-export CORE_AREA = 0 0 362.016 429.84
+# floorplan
+# Four tile columns with their three channels set the width (4 x 76.032 + 3 x 7.776 um), and
+# two tile rows with their channel and edge strip on each side plus the 146.88 um spine set the
+# height. The column channel is 18 x 0.432 um, so every tile origin stays on the M5 track and
+# site grids; the row channel is 29 rows and each edge strip 23.
+export DIE_AREA = 0 0 327.456 403.92
+export CORE_AREA = 0 0 327.456 403.92
 export TOP_EDGE_STRIP = 6.21
 export TOP_ROW_CHANNEL = 7.83
 export TOP_COLUMN_CHANNEL = 7.776
@@ -73,8 +75,7 @@ export HOLD_SLACK_MARGIN = 10
 # clock tree
 # The SRAMs' clock pins come off the macro tree before the tree is built and join the register
 # tree after it, clocked about 40 ps ahead of their port_buf flops, so that their 50 ps hold
-# needs few buffers. The port budgets are read again after the tree (SKIP_CTS_REPAIR_TIMING).
-export SKIP_CTS_REPAIR_TIMING = 1
+# needs few buffers.
 
 # reports
 # The stock timing reports after each step took 11 minutes of the 12 of resizing, and the

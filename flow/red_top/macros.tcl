@@ -7,8 +7,11 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set column_channel $::env(TOP_COLUMN_CHANNEL)
 set row_channel $::env(TOP_ROW_CHANNEL)
 set edge_strip $::env(TOP_EDGE_STRIP)
-set sram_grid 2.16
 set site 0.054
+
+# SRAMs stand on multiples of 2.16 um in y, the least common multiple of the row height and
+# the M4 pitch, so that their M4 pins lie on tracks.
+set sram_grid 2.16
 
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
@@ -76,16 +79,17 @@ dict for {k inst} $tiles {
 # and 12-15 in the south; 0-7 west, 8-15 east. The edge columns hold the ingress registers.
 lassign [master_size fakeram7_64x256] data_width data_height
 lassign [master_size fakeram7_64x21] side_width side_height
-set pair_gap 18.36
+# The pairs fill the die's width between the edge columns, and their inner gap takes the rest.
 set pair_spacing 0.432
 set edge_column 5.4
 set row_clearance 5.4
 set band_clearance 1.08
+set pair_gap [snap_down [expr {($die_width - 2 * $edge_column - 2 * $pair_spacing) / 4 - 2 * $data_width}] $site]
+if {$pair_gap < 10.0} {
+  error "macros: $pair_gap um between the SRAMs of a pair, 10 um at least"
+}
 set pair_width [expr {2 * $data_width + $pair_gap}]
 set middle [expr {$die_width - 2 * $edge_column - 4 * $pair_width - 2 * $pair_spacing}]
-if {$middle < 0} {
-  error "macros: four SRAM pairs need [expr {4 * $pair_width}] um between the edge columns"
-}
 set centres [list \
   [expr {$edge_column + 0.5 * $pair_width}] \
   [expr {$edge_column + 1.5 * $pair_width + $pair_spacing}] \
@@ -148,4 +152,5 @@ foreach inst $macros {
     }
   }
 }
-puts "macros: 16 tiles, spine from $spine_bottom to $spine_top um, SRAM rows at $south_y and $north_y um, $middle um between the halves"
+puts [format "macros: 16 tiles; spine %.2f to %.2f um; SRAM rows at %.2f and %.2f um; pair gap %.2f um; %.2f um between the halves" \
+  $spine_bottom $spine_top $south_y $north_y $pair_gap $middle]

@@ -8,7 +8,11 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Buffer removal starts on the fanout trees that repair_design built for the lane and select
+# nets, and made no progress there in 20 minutes, so it is left out.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 

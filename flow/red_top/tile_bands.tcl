@@ -4,6 +4,8 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m5 [$tech findLayer M5]
+set channel_limit [expr {round(8.0 * [$block getDbUnitsPerMicron])}]
+
 set bands {}
 set tiles {}
 foreach inst [$block getInsts] {
@@ -12,6 +14,7 @@ foreach inst [$block getInsts] {
     lappend tiles [$inst getBBox]
   }
 }
+
 proc over_tile {box tiles} {
   foreach tile $tiles {
     if {[$box xMin] < [$tile xMax] && [$tile xMin] < [$box xMax] && [$box yMin] < [$tile yMax] && [$tile yMin] < [$box yMax]} {
@@ -20,6 +23,7 @@ proc over_tile {box tiles} {
   }
   return 0
 }
+
 proc in_band {box bands} {
   foreach band $bands {
     if {[$box yMin] >= [lindex $band 0] && [$box yMax] <= [lindex $band 1]} {
@@ -28,15 +32,17 @@ proc in_band {box bands} {
   }
   return 0
 }
+
 # tile rows and the channels between them
 set merged {}
 foreach band [lsort -integer -index 0 $bands] {
-  if {[llength $merged] && [lindex $band 0] - [lindex $merged end 1] <= [expr {round(8.0 * [$block getDbUnitsPerMicron])}]} {
+  if {[llength $merged] && [lindex $band 0] - [lindex $merged end 1] <= $channel_limit} {
     lset merged end 1 [expr {max([lindex $merged end 1], [lindex $band 1])}]
   } else {
     lappend merged $band
   }
 }
+
 set removed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -61,4 +67,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn: $removed M5 shapes removed from the tile bands"
+puts "tile bands: $removed M5 supply shapes removed from the channels"

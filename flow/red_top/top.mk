@@ -33,6 +33,10 @@ red_top-place-timing:
 
 red_top-congestion:
 	$(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	TOP_IMAGE_ODB=$(RED_TOP_RESULTS)/3_6_place_repair_timing.odb TOP_IMAGE_BOXES=$(RED_TOP_WORK)/congestion.boxes \
+	  openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/images.tcl
+	$(PYTHON_EXE) $(RED_TOP_ROOT)/flow/red_top/images.py $(RED_TOP_WORK)/congestion.boxes $(RED_TOP_WORK)/congestion.png \
+	  $(RED_TOP_WORK)/reports/asap7/red_top/base/congestion_place.rpt
 
 red_top-images:
 	for stage in 2_floorplan 3_place 3_6_place_repair_timing; do \
