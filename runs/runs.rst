@@ -18,7 +18,7 @@ figures rest on the typical-only SRAM views and are estimates.
    bench-1   both         bench, mutants            n/a       n/a      n/a       n/a       n/a    n/a                  dc55fd8
    top-1     red_top      placement                 -379.7    -24502.9 n/a       not run   n/a    47,255 cells         dc55fd8
    top-2     red_top      placement                 -292.7    -22883.9 n/a       not run   n/a    n/a                  df9d667
-   top-3     red_top      placement, setup repair   -20.2     -409.8   n/a       2,414     n/a    56,234 cells         this commit
+   top-3     red_top      placement, setup repair   -20.2     -409.8   n/a       2,414     n/a    56,234 cells         842ad21
    ========  ===========  ========================  ========  =======  ========  ========  =====  ===================  ==============
 
 Records: ``tile-1.rst``, ``tile-2.rst``, ``tile-3.rst``, ``bench-1.rst``, ``top-1.rst``, ``top-2.rst``, ``top-3.rst``. The DRC column counts the router's violations.
