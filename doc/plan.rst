@@ -221,7 +221,12 @@ and the repeaters of the horizontal buses. Every channel holds wires and no
 top-level cell. The outer tiles' unused inputs are tied from cells outside the
 channels, those on the north edge from the die's strips and ``ft_lane_in``
 from the spine with its nets carried over the inner tile on M6 or M7. The top
-routes on M2 to M7 and crosses the tiles on M6 and M7.
+routes on M2 to M7 and crosses the tiles on M6 and M7. The north strip is
+closed to the global placer (``flow/red_top/north_strip.tcl``), so that the
+egress FIFO and its output registers stay in the spine and only the ties and
+the egress ports' buffers stand there: left open, it drew 1,485 cells of the
+FIFO (run top-5), whose row clock gates then drove subtrees across two tile
+rows.
 
 Wires across the spine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -291,20 +296,36 @@ Clocks
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge and is carried up the middle
-channel on M7 to the centre of the spine. From there it is spread to the
-spine's sinks and to the 16 tile clock pins. Each tile's pin is a sink that
-gets its clock earlier by the tile's own insertion delay, taken from the
-routed tile, so that the tiles' flops and the spine's flops meet the 100 ps
-skew limit across the array. The outer tiles' clock pins are reached over the
-inner tiles on M7.
+``clk`` enters at the middle of the south edge. The project's scripts
+(``flow/red_top/cts_setup.tcl``, ``cts_repair.tcl``, ``cts_balance.tcl``)
+build the top's clock in four parts around the stock tree builder:
 
-The SRAMs are taken off the macro tree and clocked from taps about 40 ps
-ahead of their ``port_buf`` flops. Each of their 4,688 input pins (293 a
-port) needs 50 ps of hold at every corner, and hold buffers on that many pins
-would exceed the top's 10% share of cell area. The early tap adds 40 ps to
-every such hold path and costs the same on setup, on paths that start at a
-register beside the macro. The read data path gains the 40 ps.
+1. The SRAM and tile clock pins are taken off the clock net, and the divided
+   clocks are removed, while the tree builder builds the register tree: the
+   spine's flops, its clock gates and the subtrees behind them.
+2. The register tree is balanced. Every branch whose earliest register is
+   clocked well before the 90th percentile of all register arrivals at the
+   slow corner gets a chain of delay buffers ahead of its driver, as high in
+   the tree as its latest register allows, in two rounds. The tree builder
+   balances the ungated registers and the clock gates, but not the subtrees
+   behind the gates.
+3. The tiles get a tree of their own: a buffer at the spine's centre, one a
+   tile column, and one at each of the spine's north and south edges that
+   drives the inner tile's pin and, over the inner tile, the outer tile's.
+   Each tile's registers are clocked the tile's insertion delay after its
+   pin, the mean of the clock tree paths in its slow view, and delay stages
+   at the root of the faster tree bring the tiles' registers and the spine's
+   together at the slow corner.
+4. Each SRAM is clocked by a buffer of its own, fed from the register tree
+   net that brings its clock about 75 ps ahead of the earliest register that
+   drives its inputs, at the slow corner. Each of the 4,688 SRAM input pins
+   (293 a port) needs 50 ps of hold at every corner, and hold buffers on
+   that many pins would take much of the top's 10% share of cell area. The
+   lead costs the same on the setup of the write paths, which start at
+   registers beside the macro, and the read paths gain it.
+
+The tree's nets carry no non-default rule, and its wires are estimated on M5
+until routing. The outer tiles' clock pins are reached over the inner tiles.
 
 ``axil_clk`` is the output of the divider's clock gate, whose enable is a
 phase flop that toggles every ``clk`` cycle. It is high for 0.5 ns of its
@@ -430,10 +451,17 @@ Scan
 
 Scan is full, with ``SDFHx1`` flops swapped and stitched by the project's own
 script after placement. Each tile has two chains. At the top each of the 32
-chains is one tile chain and an equal share of the spine's flops, about 1,700
-flops a chain (planned). A lock-up latch is placed wherever a chain leaves one
-clock tree for another, between a tile and the spine and between ``clk`` and
-``axil_clk`` flops. The design has no synchronizer, because every clock is
+chains runs from its ``scan_in`` port through one tile chain and then through
+an equal share of the spine's flops, those nearest the tile, to its
+``scan_out`` port, about 1,830 flops a chain. Chains end in the spine so that
+the flop that drives ``scan_out`` lies within reach of the south edge. A
+lock-up latch is placed wherever a chain leaves one clock tree for another:
+after each tile, clocked from the tile's clock pin, which the tile's own
+insertion delay puts ahead of the tile's flops, and between ``clk`` and
+``axil_clk`` flops. Once the clock tree is built, each run of spine flops
+between two such elements is reordered leaf by leaf of the tree
+(``flow/scan/top_restitch.tcl``), so that only the changes of leaf are scan
+paths between different clock branches. The design has no synchronizer, because every clock is
 derived from ``clk``. Should one be added, no chain may end on its first
 stage. Shift runs at 10 ns with ``scan_en`` high and every gate's test enable
 high.

@@ -32,7 +32,7 @@ lib = { slow = "build/red_tile/views/red_tile_slow.lib", fast = "build/red_tile/
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lock-up latches, transparent while the launching clock is low, inserted by flow/scan/top_stitch.tcl where a chain enters a tile or passes from axil_clk to clk"
+reason = "scan lock-up latches, transparent while the launching clock is low, inserted by flow/scan/top_stitch.tcl where a chain leaves a tile for the spine or passes from clk to axil_clk"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -87,14 +87,16 @@ export HOLD_SLACK_MARGIN = 10
 # buffers' leaf nets after it. The tiles are sinks with their own insertion delay, which the
 # tree builder reads from their Liberty views.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_setup.tcl
-# Levels balanced across the clock gates: the spread of register clock arrivals from the 10th to
-# the 90th percentile fell from 145 to 111 ps at the slow corner in a trial on run top-4's placement.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# No non-default rule on the tree's nets: in run top-5 the rule on the egress FIFO rows' clock nets
+# took routing tracks in the strip north of the spine that global routing then lacked, until the
+# router dropped the rule itself. (-balance_levels, used before, is obsolete in this OpenROAD.)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SCAN_TILE_CHAINS = $(TOP_ROOT)/build/red_tile/results/asap7/red_tile/base/scan_chains.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 # The repair after global route is left out of this pass: after the tree's repair the top
 # still missed setup by 611 ps and hold by 354 ps (run top-5), from the register tree's own
 # spread, which that repair cannot mend, and at the tree step it took 25 minutes.

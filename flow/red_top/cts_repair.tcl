@@ -48,46 +48,24 @@ proc red_ungated {net root_net} {
   return 0
 }
 
-# SRAM clocks
-# Each SRAM takes the net one buffer above the leaf that clocks the nearest register of its own
-# port buffer, about one stage ahead of the registers that drive its inputs, so that its 50 ps
-# hold needs fewer buffers. Only leaves reached through buffers alone qualify, since the SRAMs
-# were on the ungated clock.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(gen_port\\?\[\d+\\?\]\.u_buf\.)} [$inst getName] -> prefix]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend leaves $prefix [list $x $y [$clock_pin getNet]]
+# register tree balance
+source [file join [file dirname [info script]] cts_balance.tcl]
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+puts [format "cts_repair: register tree before balance: %d registers, %.1f / %.1f / %.1f / %.1f / %.1f ps (min, p10, p50, p90, max, slow)" \
+  {*}[red_tree_spread $root_net]]
+# The target is the 90th percentile of the arrivals, so that the registers' spread can come
+# within the array's 100 ps skew limit; a second round, to the same target, takes the branches
+# that the first round's estimate of a stage's delay left short.
+set balance_percentile [expr {[info exists ::env(RED_BALANCE_PERCENTILE)] ? $::env(RED_BALANCE_PERCENTILE) : 90}]
+set balance_target ""
+foreach round {1 2} {
+  lassign [red_balance_tree $root_net $balance_percentile 25.0 $balance_target] chains buffers balance_target
+  estimate_parasitics -placement
+  puts [format "cts_repair: register tree after round %d, %d delay chains of %d buffers: %d registers, %.1f / %.1f / %.1f / %.1f / %.1f ps" \
+    $round $chains $buffers {*}[red_tree_spread $root_net]]
 }
-foreach entry $::red_sram_clocks {
-  lassign $entry sram root_name
-  if {![regexp {^(gen_port\\?\[\d+\\?\]\.u_buf\.)} [$sram getName] -> prefix] || ![dict exists $leaves $prefix]} {
-    error "cts_repair: no registers in the port buffer of [$sram getName]"
-  }
-  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
-  set best_net NULL
-  set best_distance inf
-  foreach leaf [dict get $leaves $prefix] {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance && [red_ungated $net $root_net]} {
-      set best_distance $distance
-      set best_net $net
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "cts_repair: no ungated register leaf near [$sram getName]"
-  }
-  set tap [red_parent $best_net $root_net]
-  [$sram findITerm clk] connect [expr {$tap eq "NULL" ? $best_net : $tap}]
-}
-puts "cts_repair: 32 SRAM clock pins on early taps of the register tree"
 
 # tile tree
 # From the clock port a buffer at the spine's centre feeds one buffer a tile column there, and
@@ -182,16 +160,185 @@ if {$count > 0} {
   puts "cts_repair: $count delay stages on the [expr {$offset > 0 ? "tile" : "spine"}] tree"
   red_tree_offset $insertion
 }
+# SRAM clocks
+# Each SRAM is clocked by a buffer of its own, fed from the net of the ungated register tree that
+# makes the SRAM's clock arrive about RED_SRAM_LEAD ahead of the earliest register that drives its
+# inputs, at the slow corner, with delay stages where no tap near the SRAM is early enough. The
+# SRAMs' 50 ps hold needs that lead: in run top-5, with each SRAM one buffer above its nearest port
+# buffer leaf, 2,483 of their input pins missed hold, by 84 ps at the median, and took most of the
+# 10,436 hold buffers.
+set sram_lead [expr {[info exists ::env(RED_SRAM_LEAD)] ? $::env(RED_SRAM_LEAD) : 75.0}]
+set tap_reach [expr {100.0 * $dbu}]
+
+# nets of the ungated register tree, from the root through buffers only
+set taps {}
+set queue [list $root_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+        [string match clk_tile_* [$inst getName]] || [string match clk_sram_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    lappend taps [list $output $arrival $x $y]
+    lappend queue $output
+  }
+}
+if {![llength $taps]} {
+  error "cts_repair: no buffered net below the clock root"
+}
+
+set sram_count 0
+foreach entry $::red_sram_clocks {
+  lassign $entry sram root_name
+  set name [$sram getName]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set earliest inf
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  if {$earliest == inf} {
+    error "cts_repair: no register drives $name"
+  }
+  set target [expr {$earliest - $sram_lead}]
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set best ""
+  set fallback ""
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $tap_reach} {
+      continue
+    }
+    if {$arrival + $stage_delay <= $target + 0.5 * $stage_delay && ($best eq "" || $arrival > [lindex $best 1])} {
+      set best $tap
+    }
+    if {$fallback eq "" || $arrival < [lindex $fallback 1]} {
+      set fallback $tap
+    }
+  }
+  if {$best eq ""} {
+    set best $fallback
+  }
+  if {$best eq ""} {
+    error "cts_repair: no register tree net within reach of $name"
+  }
+  lassign $best net arrival
+  set stages [expr {max(1, int(round(($target - $arrival) / $stage_delay)))}]
+  set x [expr {double($pin_x) / $dbu - 2.0}]
+  set y [expr {double($pin_y) / $dbu}]
+  set feed $net
+  set label [string map {. _ [ _ ] _ \\ {}} $name]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set feed [red_clock_buffer clk_sram_${label}_$stage BUFx4_ASAP7_75t_L $x $y $feed]
+  }
+  [$sram findITerm clk] connect $feed
+  puts [format "cts_repair: %s registers from %.1f ps, tap at %.1f ps and %d stages" $name $earliest $arrival $stages]
+  lappend ::red_sram_targets [list $name $earliest [$block findInst clk_sram_${label}_0] $arrival $pin_x $pin_y]
+  incr sram_count
+}
+
+# The tap's arrival is read at its driver, and the wire to the SRAM's buffer and the buffer's load
+# add to it: in a trial the SRAMs came 53 ps late to 24 ps early. Each SRAM whose lead falls short
+# by more than 10 ps moves its first buffer to a tap earlier by the shortfall, within a wider
+# reach, for up to three rounds.
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set moved 0
+  set updated {}
+  foreach target $::red_sram_targets {
+    lassign $target name earliest first tap_arrival pin_x pin_y
+    set lead [expr {$earliest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    set shortfall [expr {$sram_lead - $lead}]
+    if {$shortfall > 10.0} {
+      set best ""
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > 1.5 * $tap_reach || $arrival > $tap_arrival - $shortfall} {
+          continue
+        }
+        if {$best eq "" || $arrival > [lindex $best 1]} {
+          set best $tap
+        }
+      }
+      if {$best ne ""} {
+        set input [$first findITerm A]
+        $input disconnect
+        $input connect [lindex $best 0]
+        set tap_arrival [lindex $best 1]
+        incr moved
+      }
+    }
+    lappend updated [list $name $earliest $first $tap_arrival $pin_x $pin_y]
+  }
+  set ::red_sram_targets $updated
+  puts "cts_repair: round $round, $moved SRAM clock buffers moved to earlier taps"
+  if {$moved == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+set leads {}
+foreach target $::red_sram_targets {
+  lassign $target name earliest
+  lappend leads [expr {$earliest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+}
+set leads [lsort -real $leads]
+puts [format "cts_repair: %d SRAM clock pins on their own buffers, lead over their registers %.1f to %.1f ps (slow)" \
+  $sram_count [lindex $leads 0] [lindex $leads end]]
+
+# tile latches
+# The lock-up latch after each tile's chain moves to the tile tree's net that clocks the tile.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_tile_* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "red_tile"} {
+    error "cts_repair: [$inst getName] is not fed by a tile"
+  }
+  set tile_clock [[[$driver getInst] findITerm clk] getNet]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $tile_clock
+  incr moved
+}
+puts "cts_repair: $moved lock-up latches after the tiles on the tile tree"
+
+# scan chains taken leaf by leaf of the built tree
+source [file join [file dirname [info script]] ../scan/top_restitch.tcl]
+
 detailed_placement
 
 # repair
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before repair. The flow clears the margins at this stage, so their values are repeated.
+# The scan nets that the stitching made after placement, some of them 400 um long, get their
+# slew and capacitance repaired first: the flow's own repair_design ran before them.
+# The hold margin is 5 ps: in run top-6, 10 ps took the repair to its cap of 15% of the cells
+# (10,394 buffers) with 14,528 endpoints to mend, some of them on axil_clk paths that only the
+# flow's two-corner session shows (see signoff/pending).
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message]} {
   puts "cts_repair: hold repair stopped: $message"
 }
 detailed_placement

@@ -19,3 +19,4 @@ foreach net $::red_scan_enable_nets {
   $net setDoNotTouch 1
 }
 puts "scan_enable_hold: [llength $::red_scan_enable_nets] scan enable nets held"
+source [file join [file dirname [info script]] north_strip.tcl]

@@ -1,5 +1,5 @@
 RED_TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-RED_TOP_WORK := $(RED_TOP_ROOT)/build/red_top
+RED_TOP_WORK ?= $(RED_TOP_ROOT)/build/red_top
 RED_TOP_RESULTS := $(RED_TOP_WORK)/results/asap7/red_top/base
 RED_TOP_CORES ?= 6
 

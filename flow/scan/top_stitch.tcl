@@ -189,7 +189,11 @@ proc scan_lockup {block master launch_flop data_net x y} {
   set name "scan_lockup_$latch_count"
   incr latch_count
   set latch [odb::dbInst_create $block $master $name]
-  [$latch findITerm CLK] connect [[$launch_flop findITerm CLK] getNet]
+  set clock_pin [$launch_flop findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$launch_flop findITerm clk]
+  }
+  [$latch findITerm CLK] connect [$clock_pin getNet]
   [$latch findITerm D] connect $data_net
   set output [odb::dbNet_create $block "${name}_q"]
   [$latch findITerm Q] connect $output
@@ -198,6 +202,7 @@ proc scan_lockup {block master launch_flop data_net x y} {
   return [list $latch $output]
 }
 
+set die_top [[$block getDieArea] yMax]
 set lines [list "design [$block getName]" "tiles $::env(SCAN_TILE_CHAINS)"]
 set total_latches 0
 foreach {index share} $shares {
@@ -209,7 +214,8 @@ foreach {index share} $shares {
     set in_bterm [$block findBTerm "scan_in\[$chain\]"]
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
     set tile_in [$tile findITerm "scan_in\[$tile_chain\]"]
-    lassign [scan_center $tile_in] tile_x tile_y
+    set tile_out [$tile findITerm "scan_out\[$tile_chain\]"]
+    lassign [scan_center $tile_out] tile_x tile_y
 
     # old port connections
     set in_net [scan_port_net $block $in_bterm]
@@ -219,63 +225,98 @@ foreach {index share} $shares {
     if {[lsearch [lmap iterm [$out_net getITerms] {$iterm getInst}] $tile] < 0} {
       error "scan: scan_out\[$chain\] does not lead back to [$tile getName]"
     }
+    $out_bterm disconnect
 
-    # Flops of the axil_clk domain come first, then those of clk, each group in a serpentine that
-    # ends nearest the tile. Ordering by clock net, as in the tile, gave 143 mm of chain wire here
-    # against 55 mm, because the flops behind one spine clock gate spread over the whole share.
+    # Both ends of the chain lie on spine flops, so that the scan ports' wires stay short: with
+    # the tile first (trial run top-7), the port's wire to an outer north tile missed the scan
+    # input's 0.5 ns functional budget by 406 ps, and with the tile last (run top-5) the tile's
+    # wire to scan_out missed its own by 611 ps. The share's clk flops are split at their median
+    # x: the lead-in half runs as a serpentine from the south up to the tile, the lead-out half
+    # from the tile down to the south. The axil_clk flops, whose registers stand in the south edge
+    # strip by the scan ports, come last.
+    set clk_flops {}
+    set axil_flops {}
+    foreach member $members {
+      if {[lindex $member 3] eq "clk"} {
+        lappend clk_flops $member
+      } else {
+        lappend axil_flops [lindex $member 0]
+      }
+    }
+    set clk_flops [lsort -integer -index 1 $clk_flops]
+    set split [expr {[llength $clk_flops] / 2}]
+    set lead_in [lmap member [lrange $clk_flops 0 [expr {$split - 1}]] {lindex $member 0}]
+    set lead_out [lmap member [lrange $clk_flops $split end] {lindex $member 0}]
+    if {[llength $lead_in]} {
+      set lead_in [scan_serpentine $lead_in y 0]
+    }
     set groups {}
-    foreach domain {axil_clk clk} {
-      set group {}
-      foreach member $members {
-        if {[lindex $member 3] eq $domain} {
-          lappend group [lindex $member 0]
-        }
-      }
+    foreach group [list $lead_out $axil_flops] {
       if {[llength $group]} {
-        lappend groups [lreverse [scan_serpentine $group y $tile_y]]
+        lappend groups [scan_serpentine $group y $die_top]
       }
     }
 
-    set net $in_net
     set order {}
-    set previous ""
-    foreach group $groups {
-      if {$previous ne ""} {
-        lassign [scan_center [lindex $group 0]] x y
-        lassign [scan_lockup $block $latch_master $previous $net $x $y] latch net
-        lappend order $latch
-      }
-      foreach flop $group {
-        set scan_input [$flop findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $net
-        set net [scan_output_net $block [$flop findITerm QN] "scan_top${chain}_[llength $order]"]
-        lappend order $flop
-        set previous $flop
-      }
+    set lead_order {}
+    set net $in_net
+    foreach flop $lead_in {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [scan_output_net $block [$flop findITerm QN] "scan_top${chain}_in[llength $lead_order]"]
+      lappend lead_order $flop
     }
-
-    # into the tile, behind a latch unless the chain has no spine flop, and out to the port
-    if {$previous ne ""} {
-      lassign [scan_lockup $block $latch_master $previous $net $tile_x $tile_y] latch net
-      lappend order $latch
+    if {[llength $lead_order]} {
+      lassign [scan_center $tile_in] in_x in_y
+      lassign [scan_lockup $block $latch_master [lindex $lead_order end] $net $in_x $in_y] latch net
+      lappend lead_order $latch
     }
     $tile_in connect $net
-    scan_drive_port $block $out_bterm $out_net
+    scan_receive_port $block $in_bterm
 
-    lassign [scan_cell_lines $order 0] cell_lines parity
+    set net $out_net
+    if {[llength $groups]} {
+      # The latch after the tile is clocked from the tile's clock pin, which the tile's own
+      # insertion delay puts ahead of the tile's flops: the tile tree's net after the clock tree
+      # is built (cts_repair.tcl), the clock net of the tile's pin until then.
+      lassign [scan_lockup $block $latch_master $tile $net $tile_x $tile_y] latch net
+      $latch rename "scan_lockup_tile_$chain"
+      lappend order $latch
+      set previous ""
+      foreach group $groups {
+        if {$previous ne ""} {
+          lassign [scan_center [lindex $group 0]] x y
+          lassign [scan_lockup $block $latch_master $previous $net $x $y] latch net
+          lappend order $latch
+        }
+        foreach flop $group {
+          set scan_input [$flop findITerm SI]
+          $scan_input disconnect
+          $scan_input connect $net
+          set net [scan_output_net $block [$flop findITerm QN] "scan_top${chain}_[llength $order]"]
+          lappend order $flop
+          set previous $flop
+        }
+      }
+    }
+    scan_drive_port $block $out_bterm $net
+
     lassign [dict get $tile_chains $tile_chain] tile_cycles tile_parity
+    lassign [scan_cell_lines $lead_order 0] lead_lines parity
     set parity [expr {$parity ^ $tile_parity}]
+    set tile_line "tile [$tile getName] $tile_chain $tile_cycles $parity"
+    lassign [scan_cell_lines $order $parity] cell_lines parity
+    set cell_lines [concat $lead_lines [list $tile_line] $cell_lines]
     set flop_count [llength [lsearch -all $cell_lines flop*]]
     set latches [llength [lsearch -all $cell_lines latch*]]
     incr total_latches $latches
     lappend lines "chain $chain [$in_bterm getName] [$out_bterm getName] [expr {$flop_count + $tile_cycles}] $parity"
     lappend lines {*}$cell_lines
-    lappend lines "tile [$tile getName] $tile_chain $tile_cycles $parity"
     lappend lines end
-    set length [scan_length $block [concat $in_bterm $order $tile_in]]
-    puts [format "scan: chain %d with %d spine flops, %d latches, %.0f um, then %s chain %d" \
-      $chain $flop_count $latches $length [$tile getName] $tile_chain]
+    set length [scan_length $block [concat $in_bterm $lead_order $tile_in $tile_out $order $out_bterm]]
+    puts [format "scan: chain %d with %d spine flops around %s chain %d, %d latches, %.0f um" \
+      $chain $flop_count [$tile getName] $tile_chain $latches $length]
   }
 }
 

@@ -1,0 +1,13 @@
+# Global-route capacity of the upper layers
+# The platform reserves a quarter of every layer from M2 to M7 for the detailed router. After the
+# clock tree of run top-6 the overflow, 1,784 after five extra iterations, was horizontal and
+# spread thinly over the spine, where the SRAMs block M1 to M4 and the lane and broadcast buses
+# cross the die on M4 and M6. M2 keeps its reserve for pin access, and the wider upper layers
+# give up most of theirs.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+puts "grt_layers: adjustments M2 0.30, M3 0.25, M4 0.15, M5 0.15, M6 0.10, M7 0.10"
