@@ -451,14 +451,15 @@ Scan
 
 Scan is full, with ``SDFHx1`` flops swapped and stitched by the project's own
 script after placement. Each tile has two chains. At the top each of the 32
-chains runs from its ``scan_in`` port through one tile chain and then through
-an equal share of the spine's flops, those nearest the tile, to its
-``scan_out`` port, about 1,830 flops a chain. Chains end in the spine so that
-the flop that drives ``scan_out`` lies within reach of the south edge. A
-lock-up latch is placed wherever a chain leaves one clock tree for another:
-after each tile, clocked from the tile's clock pin, which the tile's own
-insertion delay puts ahead of the tile's flops, and between ``clk`` and
-``axil_clk`` flops. Once the clock tree is built, each run of spine flops
+chains runs from its ``scan_in`` port through half of an equal share of the
+spine's flops, those nearest its tile, up to the tile, through one tile
+chain, and back through the other half to its ``scan_out`` port, about 1,830
+flops a chain. Both ends of a chain lie on spine flops, so that the scan
+ports' wires stay within reach of the south edge. A lock-up latch is placed
+wherever a chain leaves one clock tree for another: before each tile, after
+each tile, clocked from the tile's clock pin, which the tile's own insertion
+delay puts ahead of the tile's flops, and between ``clk`` and ``axil_clk``
+flops. Once the clock tree is built, each run of spine flops
 between two such elements is reordered leaf by leaf of the tree
 (``flow/scan/top_restitch.tcl``), so that only the changes of leaf are scan
 paths between different clock branches. The design has no synchronizer, because every clock is

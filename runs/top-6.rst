@@ -18,6 +18,12 @@ Changes against run top-5, each from a finding of that run:
 * Each chain enters its tile first and ends on spine flops, and after the
   tree each run of spine flops is reordered leaf by leaf (``top_restitch.tcl``).
 
+The run's synthesis, floorplan and placement are those of commit 5faf344. Its
+clock tree step ran before three changes of that commit, which run top-7 has:
+the port buffers on the scan inputs, ``repair_design`` ahead of the setup
+repair, and the hold margin of 5 ps (10 ps here). The chains entered their
+tile first. The layer adjustments of the global route are in commit 5faf344.
+
 Clock tree step (slow corner, wires estimated from placement, the SRAMs'
 typical views, so estimates)::
 
@@ -43,6 +49,30 @@ missing hold by 15 ps at the median. The worst setup endpoints are the scan
 inputs of the far tiles, whose wires from the south edge are left to the
 0.5 ns functional budget of ``scan_in``.
 
-Global route after the tree, with the platform's layer adjustments: overflow
-1,784 after five extra iterations (9,132 in top-5), horizontal, spread thinly
-over the spine.
+Global route after the tree, with the platform's layer adjustments (a quarter
+of every layer reserved): overflow 1,784 after five extra iterations (9,132 in
+top-5) and 1,015 after ten, horizontal, spread thinly over the spine. That
+route was stopped there. The same database was routed again with the upper
+layers' reserve lowered (``grt_layers.tcl``: M2 0.30, M3 0.25, M4 and M5 0.15,
+M6 and M7 0.10): overflow 16 after five extra iterations, 1 after ten, then
+none, in 31 minutes.
+
+Timing on the global route's parasitics (``estimate_parasitics
+-global_routing``, estimates)::
+
+   LAT flop             n=17813 min=  665.7 p10=  750.5 med=  785.6 p90=  828.7 max=  894.9
+   LAT fakeram7_64x256  n=   16 min=  494.0 p10=  509.9 med=  631.8 p90=  693.9 max=  725.4
+   LAT red_tile         n=   16 min=  383.5 p10=  385.0 med=  410.7 p90=  459.2 max=  473.1
+   min axil_D               n=    61 worst=  -215.6 med=  -181.0
+   min flop_SI              n=  2010 worst=  -127.0 med=   -17.0
+   min flop_D               n=  5280 worst=   -68.6 med=   -18.8
+   min sram_wd_in           n=   381 worst=   -50.8 med=   -17.9
+   max axil_D               n=    29 worst=  -218.4 med=   -73.0
+   max tile_scan_in         n=    13 worst=  -134.3 med=   -39.6
+   max flop_D               n=   122 worst=   -61.2 med=    -8.4
+
+(``min``: hold at the fast corner, ``max``: setup at the slow corner; ``n``
+counts failing endpoints, grouped by the kind of endpoint.)
+
+Detailed routing: 39,766 violations after the first pass (27 minutes on
+10 threads), then the repair passes.

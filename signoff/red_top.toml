@@ -1,5 +1,7 @@
 include = ["signoff/red_top.limits.toml", "signoff/red_top.sources.toml"]
 design = "designs/red_top.json"
+# a top of 16 tiles and about 95,000 of its own cells: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/red_top/results/asap7/red_top/base/1_2_yosys.v"
@@ -32,7 +34,7 @@ lib = { slow = "build/red_tile/views/red_tile_slow.lib", fast = "build/red_tile/
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lock-up latches, transparent while the launching clock is low, inserted by flow/scan/top_stitch.tcl where a chain leaves a tile for the spine or passes from clk to axil_clk"
+reason = "scan lock-up latches, transparent while the launching clock is low, inserted by flow/scan/top_stitch.tcl where a chain enters or leaves a tile or passes from clk to axil_clk"
 
 [[inserted]]
 hold = { scan_en = 0 }

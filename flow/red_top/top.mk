@@ -71,3 +71,8 @@ red_top-views:
 red_top-sources: $(RED_TOP_RESULTS)/2_floorplan.odb
 	SOURCES_ODB=$(RED_TOP_RESULTS)/2_floorplan.odb SOURCES_FILE=$(RED_TOP_ROOT)/signoff/red_top.sources.toml \
 	  openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/power_sources.tcl
+
+# a picture of the routed top's GDS, for runs/
+.PHONY: red_top-layout-image
+red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(RED_TOP_ROOT)/flow/layout_image.py $< $(RED_TOP_WORK)/red_top_routed.png 1200
