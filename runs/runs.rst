@@ -25,7 +25,7 @@ figures rest on the typical-only SRAM views and are estimates.
    tile-5    red_tile     SIGNOFF PASS              +32.6     0          +5.9      0         0      59.0% utilization    47ea67a
    top-6     red_top      global route              -218.4    n/a        -215.6    0         n/a    10,394 hold buffers  5faf344 (part)
    top-7     red_top      CTS trial                 -282.7    -37.7k     -206.4    n/a       n/a    10,441 hold buffers  5faf344
-   top-8     red_top      CTS trial, global route   -96.2     -36.1k     -220.6    0         n/a    2,897 hold buffers   next commit
+   top-8     red_top      CTS trial, global route   -96.2     -36.1k     -220.6    0         n/a    2,897 hold buffers   65e90aa
    ========  ===========  ========================  ========  =========  ========  ========  =====  ===================  ==============
 
 Records: ``tile-1.rst`` to ``tile-5.rst``, ``bench-1.rst``, ``top-1.rst`` to ``top-7.rst`` (``top-7.rst`` covers top-7 and top-8). The DRC column counts the router's violations.

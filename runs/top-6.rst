@@ -74,5 +74,19 @@ Timing on the global route's parasitics (``estimate_parasitics
 (``min``: hold at the fast corner, ``max``: setup at the slow corner; ``n``
 counts failing endpoints, grouped by the kind of endpoint.)
 
-Detailed routing: 39,766 violations after the first pass (27 minutes on
-10 threads), then the repair passes.
+Detailed routing on 10 threads: 39,766 violations after the first pass (27
+minutes), then 8,606, 7,352, 642, 193, 116, 100, 91, 91, 44, 37, 37, 30, 30
+and 29 after the fifteenth (about 2 hours in all), and between 25 and 61
+through the next 33 passes. The run was stopped at the end of the session in
+its 49th pass, so it left no routed database. The violations left after the
+fifth pass lie at port 2's 64x256 SRAM (x 100 to 120 um, y 220 to
+240 um: shorts between its ``read_data`` nets on M5 and M6 at its pins), at
+the egress pins on the north edge (M7, x 140 to 160 um) and at the scan pins
+on the south edge (M5).
+
+A trial hold repair on this run's global route (``repair_timing -hold
+-hold_margin 0 -max_buffer_percent 8`` on the global route's parasitics, no
+rerouting) added 4,057 buffers and left 282 of the 9,705 endpoints that missed
+hold, the worst at -96.7 ps on the ``clk`` to ``axil_clk`` paths above; setup
+stayed at -218.4 ps. It became ``grt_hold.tcl``, which the flow runs after
+the global route, and the detailed router now stops after 20 passes.

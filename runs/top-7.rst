@@ -18,7 +18,7 @@ The scan input ports of the far tiles miss their 0.5 ns functional budget by
 up to 339 ps: the tile's own path from its ``scan_in`` pin to its first flop
 leaves about 190 ps for the 400 um from the south edge.
 
-top-8: both ends of every chain on spine flops, with the tile in the middle of
+top-8 (commit 65e90aa): both ends of every chain on spine flops, with the tile in the middle of
 the chain behind a lock-up latch (``top_stitch.tcl``)::
 
    scan: 18143 spine flops and 66 lock-up latches in 32 chains

@@ -1,0 +1,21 @@
+# Hold repair on the global route's parasitics, after the global route (POST_GLOBAL_ROUTE_TCL).
+#
+# The hold repair after the tree stops at its cap of 15% of the cells, and the global route's
+# wires move the clock arrivals again: on run top-6's global route, 9,705 endpoints missed hold
+# (the repair's count). A trial of this repair on that database (margin 0, at most 8% more cells)
+# added 4,057 buffers and left 282 endpoints, the worst of them (-96.7 ps) on clk to axil_clk
+# paths where the flow's two-corner session gives the divided clock the slow corner's latency
+# up to its divider; setup stayed at -218.4 ps. The hold buffers then came to about 8% of the
+# cell area, under the top's 10%.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 8} message]} {
+  puts "grt_hold: hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
