@@ -77,8 +77,9 @@ counts failing endpoints, grouped by the kind of endpoint.)
 Detailed routing on 10 threads: 39,766 violations after the first pass (27
 minutes), then 8,606, 7,352, 642, 193, 116, 100, 91, 91, 44, 37, 37, 30, 30
 and 29 after the fifteenth (about 2 hours in all), and between 25 and 61
-through the next 33 passes. The run was stopped at the end of the session in
-its 49th pass, so it left no routed database. The violations left after the
+through the next 40 passes, at up to 4.5 minutes a pass. It was stopped in
+its 56th pass (25 violations after the 55th, 2 hours 45 minutes in all), so
+it left no routed database. The violations left after the
 fifth pass lie at port 2's 64x256 SRAM (x 100 to 120 um, y 220 to
 240 um: shorts between its ``read_data`` nets on M5 and M6 at its pins), at
 the egress pins on the north edge (M7, x 140 to 160 um) and at the scan pins

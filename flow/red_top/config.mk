@@ -99,7 +99,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_hold.tcl
 # The detailed router of run top-6 was at 29 violations after 15 passes (about 2 hours on 10
-# threads) and at 25 to 50 through the next 33, at an SRAM's pins and at die-edge pins. It stops
+# threads) and at 25 to 61 through the next 40, at an SRAM's pins and at die-edge pins. It stops
 # after 20 passes; what is left is for a scripted repair after routing.
 export DETAILED_ROUTE_END_ITERATION = 20
 # The repair after global route is left out of this pass: after the tree's repair the top
