@@ -91,3 +91,6 @@ rerouting) added 4,057 buffers and left 282 of the 9,705 endpoints that missed
 hold, the worst at -96.7 ps on the ``clk`` to ``axil_clk`` paths above; setup
 stayed at -218.4 ps. It became ``grt_hold.tcl``, which the flow runs after
 the global route, and the detailed router now stops after 20 passes.
+
+``red_top_place.png`` is this run's placement (``make red_top-images``): the
+north edge strip holds only the ties and the egress ports' buffers.
