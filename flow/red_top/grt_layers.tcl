@@ -11,3 +11,7 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 puts "grt_layers: adjustments M2 0.30, M3 0.25, M4 0.15, M5 0.15, M6 0.10, M7 0.10"
+
+# die pins off the straps' ends, before any signal is routed
+source [file join [file dirname [info script]] pin_clear.tcl]
+red_pin_clear
