@@ -102,6 +102,14 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_hold.tcl
 # threads) and at 25 to 61 through the next 40, at an SRAM's pins and at die-edge pins. It stops
 # after 20 passes; what is left is for a scripted repair after routing.
 export DETAILED_ROUTE_END_ITERATION = 20
+# What the router leaves can be repaired in the same session: the nets in its report lose their
+# wires and are routed again, in rounds of at most eight passes (route_repair.tcl). Each round
+# repeats the router's pin access and its first pass over the whole top, about an hour on 12
+# threads, so the flow runs none by default and only records the count; give
+# RED_ROUTE_REPAIR_ROUNDS=1 on make's command line for one.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
+export RED_ROUTE_REPAIR_ROUNDS = 0
+export RED_ROUTE_REPAIR_PASSES = 8
 # The repair after global route is left out of this pass: after the tree's repair the top
 # still missed setup by 611 ps and hold by 354 ps (run top-5), from the register tree's own
 # spread, which that repair cannot mend, and at the tree step it took 25 minutes.
