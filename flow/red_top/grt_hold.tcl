@@ -7,13 +7,19 @@
 # paths where the flow's two-corner session gives the divided clock the slow corner's latency
 # up to its divider; setup stayed at -218.4 ps. The hold buffers then came to about 8% of the
 # cell area, under the top's 10%.
+#
+# The repair runs outside the global router's incremental mode, as the stock flow's own repair
+# after the global route does and as the trial above did: the new buffers' nets are estimated
+# from placement during the repair and routed once it is done, in the incremental mode that opens
+# only around the detailed placement. (Run top-9 ran the repair inside the incremental mode, in
+# which the router updates the routes of changed nets at every parasitics update.)
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -global_routing
-global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 8} message]} {
   puts "grt_hold: hold repair stopped: $message"
 }
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
