@@ -1,0 +1,276 @@
+# Clock arrival of the registers on port paths, brought to the mean arrival of clk.
+#
+# Port budgets count from the mean clock arrival of all registers (the sign-off's
+# at_mean_arrival), and the sign-off's clock check holds the registers on port paths within a
+# window of that mean at every corner (ASAP7: 5% of the period or 30 ps). The register tree
+# spreads its leaves over about 70 ps from the 10th to the 90th percentile, and the port
+# registers (ing_edge, egress output, reset, scan chain ends) sit on whatever leaf is near them:
+# in run top-8's tree they lay from 96 ps before to 108 ps after the mean at the slow corner
+# (flow's estimate on placement parasitics).
+#
+# Each port register further than a window (20 ps) from the mean at the slow corner is taken off
+# its leaf. It is clocked instead through a chain of delay buffers from its leaf net, or, if it
+# is late, from the net one or two buffers up its branch (never past a clock gate): the chain's
+# length, at an estimated 25 ps a stage (a BUFx4 with one load, slow corner), brings the
+# arrival nearest the mean. Registers that share that net and length, within 40 um of each other
+# and up to 12 at a time, share a chain: its first buffer stands at the source net's driver, the
+# rest at the registers' centre. Then each chain's registers are timed again, and a chain that
+# is still early gets stages at its head and one that is late loses one, in up to three rounds.
+#
+# A trial on run top-8's tree (placement parasitics) moved 2,024 of 2,633 port flip-flops onto
+# 325 chains: the registers beyond 30 ps of the mean fell from 1,693 to 41, and their spread
+# from -96..+108 ps to -27..+160 ps (the latest few on chains that cannot lose their last stage).
+# Clock gates are left out: a first version moved an egress gate's clock and with it the
+# egress registers behind the gate by 250 ps. Procedures only: grt_hold.tcl calls them.
+
+# a flip-flop among a port's registers: clock gates (whose enable register is the port's) and
+# lock-up latches are left out, since moving a gate's clock moves every register behind it
+proc red_port_keep {found_name cell} {
+  upvar $found_name found
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match DLL* $master] || [$inst findITerm CLK] eq "NULL"} {
+    return
+  }
+  dict set found [get_full_name $cell] $inst
+}
+
+# port flip-flops of clk: instance name -> odb instance
+proc red_port_registers {} {
+  set found [dict create]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[string match s_axil* $name] || $name in {clk s_axil_aclk scan_en}} { continue }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    red_port_keep found $cell
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} { continue }
+    red_port_keep found $cell
+  }
+  return $found
+}
+
+# clock arrival at a register's clock pin at the slow corner, midway between early and late, in
+# ps: the sign-off's measure (at_vertex of /opt/signoff/sdc.tcl, sourced by the SDC)
+proc red_port_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times clk slow]} { return "" }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# a clock buffer at x y (dbu), fed by a net; returns {instance output_net}
+proc red_port_buffer {name net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  return [list $buffer $out]
+}
+
+# where a net's driving instance stands (dbu), or the given place for a port
+proc red_port_driver_location {net x y} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return [list $x $y] }
+  return [[$driver getInst] getLocation]
+}
+
+# mean midway arrival of a chain's registers, in ps
+proc red_port_chain_arrival {chain} {
+  set sum 0.0
+  set n 0
+  foreach name [dict get $chain names] {
+    set arrival [red_port_arrival [sta::find_pin "$name/CLK"]]
+    if {$arrival eq ""} { continue }
+    set sum [expr {$sum + $arrival}]
+    incr n
+  }
+  return [expr {$n ? $sum / $n : ""}]
+}
+
+# Moves each port register outside the window onto a chain of delay buffers, then corrects each
+# chain's length from the measured arrivals, in the given number of rounds.
+proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placement}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [mean_clock_arrival clk slow]
+  if {abs($mean) < 1.0} { error "port_balance: no mean arrival of clk (tree not propagated)" }
+  set registers [red_port_registers]
+  puts [format "port_balance: %d port registers, mean arrival of clk %.1f ps (slow)" \
+    [dict size $registers] $mean]
+  set groups [dict create]
+  set far 0
+  dict for {name inst} $registers {
+    set ck [$inst findITerm CLK]
+    if {$ck eq "NULL"} { continue }
+    set net [$ck getNet]
+    if {$net eq "NULL"} { continue }
+    set ck_pin [sta::find_pin "$name/CLK"]
+    set arrival [red_port_arrival $ck_pin]
+    if {$arrival eq "" || abs($arrival - $mean) <= $window} { continue }
+    incr far
+    # nets up the branch are read by their late arrival, less the register's own difference
+    # between late and midway; the source is the nearest net early enough for one stage
+    set late_bias [expr {[get_property $ck_pin arrival_max_rise] - $arrival}]
+    set source $net
+    set source_arrival $arrival
+    for {set depth 0} {$depth < 2 && $mean - $source_arrival < $stage / 2} {incr depth} {
+      set driver [$source getFirstOutput]
+      if {$driver eq "NULL"} { break }
+      set dinst [$driver getInst]
+      if {![regexp {^BUF} [[$dinst getMaster] getName]]} { break }
+      set up [[$dinst findITerm A] getNet]
+      if {$up eq "NULL"} { break }
+      set up_arrival [get_property [sta::find_pin "[$dinst getName]/A"] arrival_max_rise]
+      if {![string is double -strict $up_arrival]} { break }
+      set source $up
+      set source_arrival [expr {$up_arrival - $late_bias}]
+    }
+    set count [expr {max(1, int(round(($mean - $source_arrival) / $stage)))}]
+    if {$mean - $source_arrival < $stage / 2} { continue }
+    lassign [$inst getLocation] x y
+    set cell [list [expr {$x / (40 * $dbu)}] [expr {$y / (40 * $dbu)}]]
+    dict lappend groups [list [$source getId] $count $cell] [list $ck $name]
+  }
+  # chains: source net, buffers from the source on, registers
+  set chains {}
+  set buffers 0
+  set moved 0
+  dict for {key cks} $groups {
+    lassign $key source_id count cell
+    set source [odb::dbNet_getNet $block $source_id]
+    for {set first 0} {$first < [llength $cks]} {incr first 12} {
+      set part {}
+      set names {}
+      foreach entry [lrange $cks $first [expr {$first + 11}]] {
+        lappend part [lindex $entry 0]
+        lappend names [lindex $entry 1]
+      }
+      set sx 0
+      set sy 0
+      foreach ck $part {
+        lassign [[$ck getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set cx [expr {$sx / [llength $part]}]
+      set cy [expr {$sy / [llength $part]}]
+      set name "clk_port_[incr ::red_port_chain]"
+      set net $source
+      set chain_buffers {}
+      # the first buffer stands at the source's driver, so that the source net does not stretch
+      # to the registers; the rest at the registers' centre
+      lassign [red_port_driver_location $source $cx $cy] fx fy
+      for {set i 0} {$i < $count} {incr i} {
+        if {$i == 0} {
+          lassign [red_port_buffer ${name}_$i $net $fx $fy] buffer net
+        } else {
+          lassign [red_port_buffer ${name}_$i $net $cx $cy] buffer net
+        }
+        lappend chain_buffers $buffer
+        incr buffers
+      }
+      foreach ck $part {
+        $ck disconnect
+        $ck connect $net
+        incr moved
+      }
+      lappend chains [dict create name $name source $source buffers $chain_buffers registers $part \
+        names $names x $cx y $cy fx $fx fy $fy]
+    }
+  }
+  puts [format "port_balance: %d registers outside %.0f ps of the mean; %d moved onto %d chains of %d buffers" \
+    $far $window $moved [llength $chains] $buffers]
+
+  # corrections from the measured arrivals: a stage more or less at the chain's head
+  for {set round 1} {$round <= $rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics $parasitics
+    # the arrivals are read from the timer's paths, which need an update after the edits
+    sta::worst_slack_cmd max
+    set added 0
+    set removed 0
+    set updated {}
+    foreach chain $chains {
+      set arrival [red_port_chain_arrival $chain]
+      set chain_buffers [dict get $chain buffers]
+      set k [llength $chain_buffers]
+      if {$arrival ne "" && $arrival < $mean - $window} {
+        set extra [expr {max(1, int(round(($mean - $arrival) / $stage)))}]
+        set head [lindex $chain_buffers 0]
+        set name "[dict get $chain name]_r${round}"
+        set net [dict get $chain source]
+        set new {}
+        for {set i 0} {$i < $extra} {incr i} {
+          lassign [red_port_buffer ${name}_$i $net [dict get $chain fx] [dict get $chain fy]] buffer net
+          lappend new $buffer
+        }
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $net
+        dict set chain buffers [concat $new $chain_buffers]
+        incr added $extra
+      } elseif {$arrival ne "" && $arrival > $mean + $window && $k > 1} {
+        set head [lindex $chain_buffers 0]
+        set next [lindex $chain_buffers 1]
+        set head_net [[$head findITerm Y] getNet]
+        [$next findITerm A] disconnect
+        [$next findITerm A] connect [dict get $chain source]
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $head_net
+        dict set chain buffers [lrange $chain_buffers 1 end]
+        incr removed
+      }
+      lappend updated $chain
+    }
+    set chains $updated
+    puts "port_balance: round $round: $added stages added, $removed taken out"
+    if {$added == 0 && $removed == 0} { break }
+  }
+  return [llength $chains]
+}
+
+# spread of the port registers' clock arrival about the mean at the slow corner
+proc red_port_spread {} {
+  set mean [mean_clock_arrival clk slow]
+  set low inf
+  set high -inf
+  set outside 0
+  set n 0
+  set all {}
+  dict for {name inst} [red_port_registers] {
+    set pin [sta::find_pin "$name/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} { continue }
+    set arrival [red_port_arrival $pin]
+    if {$arrival eq ""} { continue }
+    set d [expr {$arrival - $mean}]
+    lappend all [list $d $name]
+    set low [expr {min($low, $d)}]
+    set high [expr {max($high, $d)}]
+    if {abs($d) > 30} { incr outside }
+    incr n
+  }
+  puts [format "port_balance: %d port registers from %.1f to %.1f ps about the mean (%.1f ps, slow); %d beyond 30 ps" \
+    $n $low $high $mean $outside]
+  set all [lsort -real -index 0 $all]
+  foreach entry [concat [lrange $all 0 2] [lrange $all end-2 end]] {
+    puts [format "port_balance:   %.1f ps %s" {*}$entry]
+  }
+}
