@@ -103,10 +103,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_hold.tcl
 # after 20 passes; what is left is for a scripted repair after routing.
 export DETAILED_ROUTE_END_ITERATION = 20
 # What the router leaves can be repaired in the same session: the nets in its report lose their
-# wires and are routed again, in rounds of at most eight passes (route_repair.tcl). Each round
-# repeats the router's pin access and its first pass over the whole top, about an hour on 12
-# threads, so the flow runs none by default and only records the count; give
-# RED_ROUTE_REPAIR_ROUNDS=1 on make's command line for one.
+# wires and are routed again, in rounds of at most eight passes (route_repair.tcl). In a trial on
+# the routed tile with three nets taken off, a round repeated the router's pin access and its
+# first pass over the whole block (147 violations after it, 140 after three passes), so the flow
+# runs none by default and only records the count; give RED_ROUTE_REPAIR_ROUNDS=1 on make's
+# command line for one.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export RED_ROUTE_REPAIR_ROUNDS = 0
 export RED_ROUTE_REPAIR_PASSES = 8

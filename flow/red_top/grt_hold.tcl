@@ -14,25 +14,12 @@
 # only around the detailed placement. (Run top-9 ran the repair inside the incremental mode, in
 # which the router updates the routes of changed nets at every parasitics update.)
 #
-# Ahead of the hold repair, the registers on port paths are brought to the mean arrival of clk
-# (port_balance.tcl), inside the incremental mode, so that their new clock nets are routed and
-# the hold repair sees their new clocks. After the repair, any net that still has no route (a
-# net made outside the incremental mode and never touched inside it) is reconnected inside it,
-# so that the router takes it up.
+# After the repair, any net that still has no route (a net made outside the incremental mode
+# whose cells the detailed placement did not move) is reconnected inside it, so that the router
+# takes it up.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] port_balance.tcl]
-global_route -start_incremental
-if {[catch {
-  red_port_spread
-  red_port_balance 20.0 25.0 3 -global_routing
-} message]} {
-  puts "grt_hold: port register balance stopped: $message"
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_balance.rpt
-estimate_parasitics -global_routing
-catch {red_port_spread}
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 8} message]} {
   puts "grt_hold: hold repair stopped: $message"
 }
@@ -52,6 +39,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "grt_hold: $unrouted nets without a route reconnected for the router"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] port_balance.tcl]
 catch {red_port_spread}
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1

@@ -15,3 +15,18 @@ puts "grt_layers: adjustments M2 0.30, M3 0.25, M4 0.15, M5 0.15, M6 0.10, M7 0.
 # die pins off the straps' ends, before any signal is routed
 source [file join [file dirname [info script]] pin_clear.tcl]
 red_pin_clear
+
+# registers on port paths to the mean clock arrival, on placement parasitics, before any signal
+# is routed (port_balance.tcl). In run top-10 this ran after the global route inside the router's
+# incremental mode, and the hold repair that followed stopped at once with EST-0104 (inconsistent
+# parasitics state).
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+source [file join [file dirname [info script]] port_balance.tcl]
+red_port_spread
+red_port_balance 20.0 25.0 3 -placement
+detailed_placement
+estimate_parasitics -placement
+red_port_spread
