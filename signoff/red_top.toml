@@ -36,6 +36,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lock-up latches, transparent while the launching clock is low, inserted by flow/scan/top_stitch.tcl where a chain enters or leaves a tile or passes from clk to axil_clk"
 
+# AXI4-Lite fields that the specification leaves unused (doc/interface.rst, Registers)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every response is OKAY (0), as doc/interface.rst, Registers, specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the low two address bits are ignored and no writable register has bits above 15 (doc/interface.rst, Registers: CTRL bit 0, MASK bits 15:0)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

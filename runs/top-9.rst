@@ -1,0 +1,104 @@
+top-9 to top-11: routing from run top-8's clock tree
+====================================================
+
+All three start from run top-8's database after the clock tree step
+(``4_cts``, commit 65e90aa's scripts, which later commits leave unchanged up
+to that stage) and differ in the hooks around the global route. Figures up to
+the detailed route are the flow's, on global-route parasitics and the SRAMs'
+typical views: estimates.
+
+Pins off the straps (all three, commit 03c6a6c)
+-----------------------------------------------
+
+``pin_clear.tcl`` moved 33 die pins by 0.144 to 0.528 um: 11 egress pins on M7
+at the north edge and 14 AXI4-Lite and 8 scan pins on M5 at the south edge,
+each of which stood over the end of a VSS strap or beside it (the violations
+that run top-6's router could not clear)::
+
+   pin_clear: egr_data[0] on M7 moved by 0.448 um
+   ...
+   pin_clear: 33 pins moved clear of the straps
+
+Global route: overflow 0 after 11 extra iterations, 1,728,825 um of wire,
+no antenna violation (``Took 645 seconds: pin_access``, ``Took 1331 seconds:
+global_route``, 10 and 8 threads).
+
+top-9 (commits 03c6a6c, 4a82a71)
+--------------------------------
+
+The hold repair after the global route ran inside the router's incremental
+mode (``grt_hold.tcl`` as of commit 386a5f5)::
+
+   [INFO RSZ-0046] Found 7195 endpoints with hold violations.
+   0 | 0 | 0 | 0 | +0.0% | -321.906 | -182135.094 | u_regs.mask[1]$_SDFFE_PN0P_/D
+
+It had printed nothing more after 57 minutes, when the run was stopped in
+favour of top-10. No database.
+
+top-10 (commit a24ab0b)
+-----------------------
+
+The hook after the global route first brought the port registers to the mean
+clock arrival (``port_balance.tcl``) inside the router's incremental mode,
+then ran the hold repair outside it::
+
+   port_balance: 2633 port registers from -74.5 to 152.1 ps about the mean (738.7 ps, slow); 1077 beyond 30 ps
+   port_balance: 1528 registers outside 20 ps of the mean; 1526 moved onto 237 chains of 457 buffers
+   port_balance: round 1: 55 stages added, 26 taken out
+   port_balance: round 2: 0 stages added, 0 taken out
+   port_balance: 2633 port registers from -25.5 to 152.3 ps about the mean (742.1 ps, slow); 951 beyond 30 ps
+   [ERROR EST-0104] inconsistent parasitics state
+   grt_hold: hold repair stopped: EST-0104
+   worst slack min -322.7
+   worst slack max -245.6
+
+So its global route carries no hold repair after the tree step's (2,897
+buffers, run top-8), and 951 port registers stay more than 30 ps from the
+mean. The second round's count of zero, where the same code on placement
+parasitics went on correcting (below), suggests that the arrivals were not
+read afresh inside the incremental mode; this was not looked into further.
+Commit c4bdc0c moves the port balance ahead of the global route.
+
+The trial that the port balance rests on, on run top-8's tree with placement
+parasitics (``port_balance.tcl``'s header)::
+
+   port_balance: 2633 port registers from -96.2 to 108.5 ps about the mean (806.0 ps, slow); 1693 beyond 30 ps
+   port_balance: 2024 registers outside 20 ps of the mean; 2024 moved onto 325 chains of 632 buffers
+   port_balance: round 1: 65 stages added, 20 taken out
+   port_balance: round 2: 0 stages added, 31 taken out
+   port_balance: 2633 port registers from -26.5 to 160.4 ps about the mean (809.0 ps, slow); 41 beyond 30 ps
+
+Detailed route of top-10 (13 threads, 20 passes, 1 h 54 min), violations
+after each pass from the 0th::
+
+   45412 10487 9197 777 245 163 93 78 64 63 32 19 19 3 2 2 1 1 1 1 1
+   route_repair: 1 violations left (1 signal nets)
+
+The last one is an M3 spacing between net ``_05812_`` and port 0's data SRAM
+(``gen_port[0].u_buf.u_data.u_ram``) at (24.084, 269.280). The die-edge
+violations of run top-6 are gone; the router's count is the only record of
+DRC before the sign-off's deck. The repair round is off by default
+(``RED_ROUTE_REPAIR_ROUNDS``), so that violation stayed.
+
+The final report then stopped at the flow's connectivity check of VSS
+(PSM-0069): the 417 cells of the bottom row have a VSS rail without a via to
+the grid (``bottom_rail.tcl``, commit 662a599, mends it for later runs). The
+final report and the GDS of top-10 were made with the flow's drop analysis of
+VSS left out (``GND_NETS_VOLTAGES=`` on make's command line for that step
+only); the sign-off's grid check judges the rail.
+
+``make targets-top`` on top-10's ``6_final.odb``::
+
+   feedthrough: 1712 placed pin pairs over 8 row channels, largest offset 0.000 um, limit 0.048 um (1 x M5 pitch)
+   channels: 12 between columns up to 7.776 um, 8 between rows up to 7.830 um, limit 8 um
+   channels: 0 of 176173 top-level instances inside the tile bands
+   hold buffers: 16061 cells, 1170.8 um2 of 13446.2 um2 cell area, 8.71% (limit 10%)
+   slvt: 1891 SLVT, 18412 RVT, 59017 LVT of 79320 logic cells, SLVT 2.4% (limit 32%)
+
+The routed top's picture is ``red_top_routed.png`` (the GDS, all layers).
+
+top-11 (commit c4bdc0c)
+-----------------------
+
+The global route alone, with the port balance before it and the hold repair
+after it outside the incremental mode: see below.
