@@ -26,6 +26,9 @@ figures rest on the typical-only SRAM views and are estimates.
    top-6     red_top      global route              -218.4    n/a        -215.6    0         n/a    10,394 hold buffers  5faf344 (part)
    top-7     red_top      CTS trial                 -282.7    -37.7k     -206.4    n/a       n/a    10,441 hold buffers  5faf344
    top-8     red_top      CTS trial, global route   -96.2     -36.1k     -220.6    0         n/a    2,897 hold buffers   65e90aa
+   top-9     red_top      global route (stopped)    n/a       n/a        -321.9    0         n/a    n/a                  4a82a71
+   top-10    red_top      routed, GDS, sign-off     -342.1    n/a        -166.5    0         1      8.71% hold buffers   a24ab0b
+   top-11    red_top      global route (stopped)    n/a       n/a        n/a       n/a       n/a    632 port buffers     c4bdc0c
    ========  ===========  ========================  ========  =========  ========  ========  =====  ===================  ==============
 
-Records: ``tile-1.rst`` to ``tile-5.rst``, ``bench-1.rst``, ``top-1.rst`` to ``top-7.rst`` (``top-7.rst`` covers top-7 and top-8). The DRC column counts the router's violations.
+Records: ``tile-1.rst`` to ``tile-5.rst``, ``bench-1.rst``, ``top-1.rst`` to ``top-7.rst`` (``top-7.rst`` covers top-7 and top-8), ``top-9.rst`` (top-9 to top-11). The DRC column counts the router's violations. Top-10's WNS and hold are the sign-off's (setup at SS, hold at FF); top-9's hold is the repair's figure on the global route.

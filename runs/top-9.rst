@@ -102,3 +102,45 @@ top-11 (commit c4bdc0c)
 
 The global route alone, with the port balance before it and the hold repair
 after it outside the incremental mode: see below.
+
+Sign-off of top-10
+------------------
+
+``signoff run signoff/red_top.toml`` in groups, each with its own ``--out``
+(``build/signoff/top_timing``, ``top_layout``, ``top_logic``, ``top_rest``,
+``top_decks``), on top-10's ``6_final`` database and GDS::
+
+   PASS  lock, design, size, crossings, placement, macros, lvs, corners, parasitics, power, gatesim, levels
+   N/A   antenna      the kit has no antenna rules
+   FAIL  grid         connected/VSS: 419 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_8/VSS, FILLER_0_2/VSS, ...
+   FAIL  routing      rules/Metal_Spacing/M3: 1 ...: _05812_ and inst:gen_port[0].u_buf.u_data.u_ram at 24.093 269.286 um
+   FAIL  slack        setup/func/SS: -0.34212 ns, u_regs.enable$_SDFFE_PN0P_/QN to u_dispatch.u_scale_gate.u_icg/ENA; 660 of 45565 endpoints miss
+                      output_setup/func/SS: -0.012224 ns, gen_port[5].u_buf.lanes[38]$_DFF_P_/QN to scan_out[16]
+                      hold/func/SS: -0.19396 ns, ing_data[942] to gen_port[7].u_edge.beat_data[46]$_DFF_P_/D; 4330 of 45565 endpoints miss
+                      hold/func/FF: -0.1665 ns, rst_n to u_axil_clock.phase$_SDFF_PN0_/D; 6211 of 45565 endpoints miss
+   FAIL  electrical   slew/func/SS: 583 pins over; worst _53651_/Y 0.495 ns (at most 0.32); TT 135, FF 146
+   FAIL  ir           drop/VDD: 3.624 % (at most 2.5), 25.4 mV at gen_port[7].u_buf.u_side.u_ram (153.145, 189.024)
+   FAIL  equiv        macros: 32 of 10304 macro inputs differ from the synthesised netlist: gen_tile[9].u_tile/scan_in[0], ...
+   FAIL  rtl          outputs: 149 of 208 outputs differ from the RTL; registers: 14975 of 17873 ...; 570 registers of the RTL have no partner
+   FAIL  structure    constant_output: s_axil_bresp, s_axil_rresp; unread_input: 22 AXI4-Lite address, data and strobe bits
+   ERROR goals        the group left out the bench, whose figure the goal reads
+   ERROR record       runs/signoff.csv has no row for red_top
+
+The structure check passed on the same netlist once ``signoff/red_top.toml``
+listed the AXI4-Lite fields that the specification leaves unused
+(``build/signoff/top_logic2``). TOP10_UNFINISHED
+
+The project's own scripts on top-10:
+
+* ``make scan-sim-top``: ``scan shift: 32 chains, 18209 cells, 1890 shift
+  cycles, 2081 output checks``, PASS.
+* ``make flat-timing`` (SS, func): setup -342.1 ps at 696 endpoints, hold
+  -207.3 ps at 4,552; tile to tile setup +476.3 ps and hold +110.9 ps over
+  1,712 feedthrough paths; spine to tile setup -107.9 ps at 42 of 3,240; tile
+  to spine hold -119.1 ps at 71 of 240. FF: setup -13.0 ps at 6 endpoints,
+  hold -185.9 ps at 6,461; tile to tile hold +34.6 ps. Clock arrival over all 58,360 edge-triggered
+  registers of the tiles and the spine at SS: 680.6 to 895.0 ps, a spread of
+  214.5 ps against the 100 ps limit (tiles alone 105.3 ps; earliest
+  ``gen_port[8].u_buf.lanes[97]``, latest ``u_regs.counter[1]``); the SRAM
+  clock pins 490.2 to 664.8 ps. At FF: 200.5 ps (tiles 91.6 ps), tile to
+  spine hold -142.8 ps at 131 of 240.

@@ -333,10 +333,10 @@ proc spread {label pins} {
 }
 
 # every register but the SRAMs must be a rising-edge flop, whose rise arrival is its latency, or
-# one of the scan lock-up latches (DLLx1), which are level-sensitive and so not among the
+# one of the scan lock-up latches (DLLx1, DLLx2), which are level-sensitive and so not among the
 # edge-triggered registers whose spread is measured
 foreach cell [all_registers -cells] {
-  if {![regexp {^(SDFH|DFFH)x|^fakeram7_|^DLLx1_} [get_property $cell ref_name]]} {
+  if {![regexp {^(SDFH|DFFH)x|^fakeram7_|^DLLx} [get_property $cell ref_name]]} {
     error "flat timing: skew: [get_full_name $cell] ([get_property $cell ref_name]) has no known active edge"
   }
 }
