@@ -128,7 +128,10 @@ Sign-off of top-10
 
 The structure check passed on the same netlist once ``signoff/red_top.toml``
 listed the AXI4-Lite fields that the specification leaves unused
-(``build/signoff/top_logic2``). TOP10_UNFINISHED
+(``build/signoff/top_logic2``). The DRC deck and the timing checks clocks,
+sdc, constrained and exceptions had not finished when the session's runs
+ended; on the top's synthesized netlist (``--early``) sdc, constrained and
+exceptions pass.
 
 The project's own scripts on top-10:
 
