@@ -100,8 +100,19 @@ The routed top's picture is ``red_top_routed.png`` (the GDS, all layers).
 top-11 (commit c4bdc0c)
 -----------------------
 
-The global route alone, with the port balance before it and the hold repair
-after it outside the incremental mode: see below.
+The global route alone (2 threads), with the port balance before it and the
+hold repair after it outside the incremental mode. The port balance before
+the global route repeated the trial's figures::
+
+   port_balance: 2024 registers outside 20 ps of the mean; 2024 moved onto 325 chains of 632 buffers
+   port_balance: 2633 port registers from -26.5 to 160.4 ps about the mean (809.0 ps, slow); 41 beyond 30 ps
+
+Global route: overflow 0 after 11 extra iterations, 1,743,982 um of wire, no
+antenna violation; then ``[INFO RSZ-0046] Found 7069 endpoints with hold
+violations.``, and the hold repair had not ended more than two hours later,
+when the session's runs ended. No database. The hold repair after the global
+route is therefore slow whether or not the incremental mode is open; how
+long the trial on run top-6's route took was not recorded.
 
 Sign-off of top-10
 ------------------
@@ -131,12 +142,23 @@ listed the AXI4-Lite fields that the specification leaves unused
 (``build/signoff/top_logic2``). The DRC deck and the timing checks clocks,
 sdc, constrained and exceptions had not finished when the session's runs
 ended; on the top's synthesized netlist (``--early``) sdc, constrained and
-exceptions pass.
+exceptions pass. The deck runs in 271 windows; the 52 that had ended after an
+hour held 68,439 items, most of them on via rules of the grid's via arrays::
+
+   14964 V7.M8.AUX.2   14562 V5.M6.AUX.2   10964 V4.M5.AUX.2   6060 M4.S.5
+    5495 V2.M3.AUX.2    5008 LIG.S.4-5      3368 V6.M7.AUX.2   1142 M5.S.5
+
+``pdn.tcl`` gives the M5 to M6 and the M7 to M8 connections no cut pitch;
+that is the first thing to look at.
 
 The project's own scripts on top-10:
 
 * ``make scan-sim-top``: ``scan shift: 32 chains, 18209 cells, 1890 shift
   cycles, 2081 output checks``, PASS.
+* ``make power-ratio`` on the routed netlists and parasitics of top-10 and
+  tile-5: ``power: idle 24.223 mW, full load 259.795 mW, ratio 9.32% (limit
+  14%)``, standard cells only (the SRAMs draw about 90 mW in both runs, from
+  their typical-only views), PASS.
 * ``make flat-timing`` (SS, func): setup -342.1 ps at 696 endpoints, hold
   -207.3 ps at 4,552; tile to tile setup +476.3 ps and hold +110.9 ps over
   1,712 feedthrough paths; spine to tile setup -107.9 ps at 42 of 3,240; tile
