@@ -153,6 +153,10 @@ that is the first thing to look at.
 
 The project's own scripts on top-10:
 
+* ``make red_top-views``: ``red_top.lef`` and ``red_top_slow.lib``,
+  ``red_top_fast.lib``, ``red_top_typ.lib``, one corner a session, from
+  ``constraints/red_top/func.sdc``.
+
 * ``make scan-sim-top``: ``scan shift: 32 chains, 18209 cells, 1890 shift
   cycles, 2081 output checks``, PASS.
 * ``make power-ratio`` on the routed netlists and parasitics of top-10 and
