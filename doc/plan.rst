@@ -399,12 +399,42 @@ the pin before the delay line). The trunk and the spine tree take about
             (placement of run top-23)             (144)                           gate pins)
    =======  ====================================  ===============  =============  ==============
 
-Before the global route, ``flow/red_top/port_balance.tcl`` moves every
-register on a port path that lies more than 20 ps from the mean arrival of
-``clk`` at the slow corner onto a chain of delay buffers from its leaf, or,
-if it is late, from a net one or two buffers up its branch. Port budgets
-count from that mean, and the sign-off holds the registers on port paths
-within 30 ps of it at every corner.
+At the tree step, once the SRAMs' clock buffers hang on their taps, and
+again before the global route, ``flow/red_top/port_balance.tcl`` moves every
+register on a port path that lies more than 20 ps from its target at the
+slow corner onto a chain of delay buffers from its leaf, or, if it is late,
+from a net one or two buffers up its branch. The target is the mean arrival
+of ``clk``, from which the port budgets count, and the sign-off holds the
+registers on port paths within 50 ps of it at every corner (5% of the
+period). Registers that only capture inputs have a target 15 ps ahead of
+the mean and a band of 15 ps about it, so they stay within 30 ps of the
+mean, because every picosecond of lead is hold that the ingress inputs need
+not buy.
+
+Ingress hold
+~~~~~~~~~~~~
+
+An ingress input has a minimum delay of zero from the mean arrival, and its
+register is clocked near that mean, so the derates alone decide its hold:
+5% early on the reference register's clock path and 5% late on the capture
+register's, about 10% of 395 ps at FF, with no common path credited between
+an input's reference pin and its register. With the 10 ps hold uncertainty
+and the flip-flop's 5 ps, an input needs about 55 ps at FF, less what its
+wire and port buffer give. Each ingress port buffer that drives registers
+alone is therefore an HB4xp67_ASAP7_75t_R (38 ps at FF, 75 ps at SS at a
+light load) in the BUFx2's place, and the remainder is about 30 ps an input
+(run top-31, before the hold repair).
+
+The 2,400 ingress registers stand in the edge columns between the die's west
+and east edges and the outer SRAMs, 5.4 um wide and 147 um tall, which they
+fill to 62% at placement (run top-27, with the port buffers). A second
+delay cell for each input does not fit there: run top-28's cells were spread
+by legalization and cost 776 ps of setup, and run top-29's hold repair put
+about 10,000 buffers there that could not be legalized. The tree step's hold
+repair therefore leaves the ingress inputs alone (their nets are marked
+do-not-touch while it runs), and their misses are listed. Edge columns of
+8.1 um, with SRAM pair gaps of 11.07 um in place of 12.45, are tried in run
+top-32.
 
 ``axil_clk`` is the output of the divider's clock gate, whose enable is a
 phase flop that toggles every ``clk`` cycle. It is high for 0.5 ns of its

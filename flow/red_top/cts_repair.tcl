@@ -173,6 +173,20 @@ foreach round {b c d} {
 puts [format "cts_repair: register tree after the region trim: %d registers, %.1f / %.1f / %.1f / %.1f / %.1f ps" \
   {*}[red_tree_spread $root_net]]
 
+# port registers
+# The registers on port paths go to the mean arrival, and those that only capture inputs to
+# RED_INPUT_LEAD ahead of it (port_balance.tcl), before the SRAMs' clocks are set from their
+# registers and before any hold repair reads them. In run top-27 they lay from 40 ps before to
+# 65 ps after the mean at this point, and the late ingress registers took the most hold buffers.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+red_port_spread
+red_port_balance 20.0 25.0 3 -placement
+estimate_parasitics -placement
+red_port_spread
+
 # SRAM clocks
 # Each SRAM is clocked by a buffer of its own, fed from the net of the ungated register tree that
 # makes the SRAM's clock arrive about RED_SRAM_LEAD ahead of the earliest register that drives its
@@ -352,13 +366,60 @@ detailed_placement
 # The hold margin is 5 ps: in run top-6, 10 ps took the repair to its cap of 15% of the cells
 # (10,394 buffers) with 14,528 endpoints to mend, some of them on axil_clk paths that only the
 # flow's two-corner session shows (see signoff/pending).
+# The SRAMs' clock buffers load the taps that they hang on, and the mean moved by 17 ps after the
+# first balance in run top-29, so the port registers are balanced once more.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+red_port_balance 20.0 25.0 3 -placement
+detailed_placement
+estimate_parasitics -placement
+red_port_spread
 red_tree_report "before repair"
 if {[info exists ::env(RED_CTS_REPAIR)] && !$::env(RED_CTS_REPAIR)} {
   return
 }
+
+# Input buffers
+# Each ingress input whose port buffer drives register inputs alone gets a delay cell as that
+# buffer: HB4xp67_ASAP7_75t_R takes about 38 ps at FF and 75 ps at SS against the BUFx2's 14 and
+# 25 (light load), in the buffer's own place. The ingress registers stand in the 5 um column
+# between the die edge and the data SRAMs, where added cells were spread by legalization in run
+# top-28.
+set swapped 0
+set ::red_ingress_nets {}
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+foreach port [get_ports {ing_valid[*] ing_data[*] ing_side[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set port_net [$bterm getNet]
+  set iterms [$port_net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set loads [[[$buffer findITerm Y] getNet] getITerms]
+  set registers 0
+  foreach iterm $loads {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" &&
+        [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0 || $registers != [llength $loads] - 1 || $registers > 2} {
+    continue
+  }
+  $buffer swapMaster $delay_master
+  lappend ::red_ingress_nets $port_net [[$buffer findITerm Y] getNet]
+  incr swapped
+}
+puts "cts_repair: $swapped ingress input buffers made delay cells"
+detailed_placement
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # The platform bars every *xp* cell, and with them the kit's delay cells. Hold repair may use
@@ -399,8 +460,22 @@ if {[info exists ::env(RED_INPUT_HOLD)] && $::env(RED_INPUT_HOLD)} {
   estimate_parasitics -placement
 }
 
+source [file join [file dirname [info script]] hold_kinds.tcl]
+red_hold_kinds "before hold repair"
+
+# The ingress inputs are left out of the hold repair. Their registers fill the 5 um column
+# between the west and east die edges and the data SRAMs, and in run top-29 the repair's 10,000
+# or so buffers, most of them there, could not be legalized (DPL-0036). What they still miss
+# stands in the hold table below and in signoff/pending.
+foreach net $::red_ingress_nets {
+  $net setDoNotTouch 1
+}
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message]} {
   puts "cts_repair: hold repair stopped: $message"
 }
+foreach net $::red_ingress_nets {
+  $net setDoNotTouch 0
+}
+red_hold_kinds "after hold repair"
 detailed_placement
 global_connect

@@ -12,8 +12,9 @@
 # its leaf. It is clocked instead through a chain of delay buffers from its leaf net, or, if it
 # is late, from the net one or two buffers up its branch (never past a clock gate): the chain's
 # length, at an estimated 25 ps a stage (a BUFx4 with one load, slow corner), brings the
-# arrival nearest the mean. Registers that share that net and length, within 40 um of each other
-# and up to 12 at a time, share a chain: its first buffer stands at the source net's driver, the
+# arrival nearest the mean. Registers that share that net and length, within 20 um of each other
+# and up to 6 at a time, share a chain (a BUFx4 gave 12 registers 90 ps of clock slew at SS in
+# run top-29): its first buffer stands at the source net's driver, the
 # rest at the registers' centre. Then each chain's registers are timed again, and a chain that
 # is still early gets stages at its head and one that is late loses one, in up to three rounds.
 #
@@ -21,7 +22,8 @@
 # 325 chains: the registers beyond 30 ps of the mean fell from 1,693 to 41, and their spread
 # from -96..+108 ps to -27..+160 ps (the latest few on chains that cannot lose their last stage).
 # Clock gates are left out: a first version moved an egress gate's clock and with it the
-# egress registers behind the gate by 250 ps. Procedures only: grt_hold.tcl calls them.
+# egress registers behind the gate by 250 ps. Procedures only: the tree step (cts_repair.tcl) and
+# grt_layers.tcl call them.
 
 # a flip-flop among a port's registers: clock gates (whose enable register is the port's) and
 # lock-up latches are left out, since moving a gate's clock moves every register behind it
@@ -54,13 +56,30 @@ proc red_port_registers {} {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     red_port_keep found $cell
   }
+  set ::red_port_capture [dict keys $found]
+  set launch [dict create]
   foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
                   -endpoint_path_count 64 -unique_paths_to_endpoint] {
     set start [get_property $path startpoint]
     if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} { continue }
     red_port_keep found $cell
+    red_port_keep launch $cell
   }
+  set ::red_port_capture [lmap name $::red_port_capture {expr {[dict exists $launch $name] ? [continue] : $name}}]
   return $found
+}
+
+# The registers that only capture port inputs are clocked RED_INPUT_LEAD (ps, slow corner) ahead of
+# the mean. An input's minimum delay of zero counts from the mean arrival, and the 5% derates on
+# about 470 ps of insertion at FF leave such a register about 50 ps short of hold even when it
+# is clocked at the mean: every picosecond of lead is one that no delay cell in the crowded
+# edge columns has to buy. Setup at these registers has about 300 ps to spare at SS.
+proc red_port_target {name mean} {
+  set lead [expr {[info exists ::env(RED_INPUT_LEAD)] ? $::env(RED_INPUT_LEAD) : 15.0}]
+  if {[info exists ::red_port_capture] && $name in $::red_port_capture} {
+    return [expr {$mean - $lead}]
+  }
+  return $mean
 }
 
 # clock arrival at a register's clock pin at the slow corner, midway between early and late, in
@@ -125,14 +144,16 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
     if {$net eq "NULL"} { continue }
     set ck_pin [sta::find_pin "$name/CLK"]
     set arrival [red_port_arrival $ck_pin]
-    if {$arrival eq "" || abs($arrival - $mean) <= $window} { continue }
+    set target [red_port_target $name $mean]
+    set reach [expr {$target < $mean ? max(5.0, min($window, 30.0 - ($mean - $target))) : $window}]
+    if {$arrival eq "" || abs($arrival - $target) <= $reach} { continue }
     incr far
     # nets up the branch are read by their late arrival, less the register's own difference
     # between late and midway; the source is the nearest net early enough for one stage
     set late_bias [expr {[get_property $ck_pin arrival_max_rise] - $arrival}]
     set source $net
     set source_arrival $arrival
-    for {set depth 0} {$depth < 2 && $mean - $source_arrival < $stage / 2} {incr depth} {
+    for {set depth 0} {$depth < 2 && $target - $source_arrival < $stage / 2} {incr depth} {
       set driver [$source getFirstOutput]
       if {$driver eq "NULL"} { break }
       set dinst [$driver getInst]
@@ -144,23 +165,23 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
       set source $up
       set source_arrival [expr {$up_arrival - $late_bias}]
     }
-    set count [expr {max(1, int(round(($mean - $source_arrival) / $stage)))}]
-    if {$mean - $source_arrival < $stage / 2} { continue }
+    set count [expr {max(1, int(round(($target - $source_arrival) / $stage)))}]
+    if {$target - $source_arrival < $stage / 2} { continue }
     lassign [$inst getLocation] x y
-    set cell [list [expr {$x / (40 * $dbu)}] [expr {$y / (40 * $dbu)}]]
-    dict lappend groups [list [$source getId] $count $cell] [list $ck $name]
+    set cell [list [expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]]
+    dict lappend groups [list [$source getId] $count $cell [expr {$target - $mean}]] [list $ck $name]
   }
   # chains: source net, buffers from the source on, registers
   set chains {}
   set buffers 0
   set moved 0
   dict for {key cks} $groups {
-    lassign $key source_id count cell
+    lassign $key source_id count cell offset
     set source [odb::dbNet_getNet $block $source_id]
-    for {set first 0} {$first < [llength $cks]} {incr first 12} {
+    for {set first 0} {$first < [llength $cks]} {incr first 6} {
       set part {}
       set names {}
-      foreach entry [lrange $cks $first [expr {$first + 11}]] {
+      foreach entry [lrange $cks $first [expr {$first + 5}]] {
         lappend part [lindex $entry 0]
         lappend names [lindex $entry 1]
       }
@@ -173,7 +194,11 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
       }
       set cx [expr {$sx / [llength $part]}]
       set cy [expr {$sy / [llength $part]}]
+      # the tree step and the step before the global route both make chains
       set name "clk_port_[incr ::red_port_chain]"
+      while {[$block findInst ${name}_0] ne "NULL"} {
+        set name "clk_port_[incr ::red_port_chain]"
+      }
       set net $source
       set chain_buffers {}
       # the first buffer stands at the source's driver, so that the source net does not stretch
@@ -194,7 +219,7 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
         incr moved
       }
       lappend chains [dict create name $name source $source buffers $chain_buffers registers $part \
-        names $names x $cx y $cy fx $fx fy $fy]
+        names $names x $cx y $cy fx $fx fy $fy offset $offset]
     }
   }
   puts [format "port_balance: %d registers outside %.0f ps of the mean; %d moved onto %d chains of %d buffers" \
@@ -213,8 +238,10 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
       set arrival [red_port_chain_arrival $chain]
       set chain_buffers [dict get $chain buffers]
       set k [llength $chain_buffers]
-      if {$arrival ne "" && $arrival < $mean - $window} {
-        set extra [expr {max(1, int(round(($mean - $arrival) / $stage)))}]
+      set target [expr {$mean + [dict get $chain offset]}]
+      set reach [expr {[dict get $chain offset] < 0 ? max(5.0, min($window, 30.0 + [dict get $chain offset])) : $window}]
+      if {$arrival ne "" && $arrival < $target - $reach} {
+        set extra [expr {max(1, int(round(($target - $arrival) / $stage)))}]
         set head [lindex $chain_buffers 0]
         set name "[dict get $chain name]_r${round}"
         set net [dict get $chain source]
@@ -227,7 +254,7 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
         [$head findITerm A] connect $net
         dict set chain buffers [concat $new $chain_buffers]
         incr added $extra
-      } elseif {$arrival ne "" && $arrival > $mean + $window && $k > 1} {
+      } elseif {$arrival ne "" && $arrival > $target + $reach && $k > 1} {
         set head [lindex $chain_buffers 0]
         set next [lindex $chain_buffers 1]
         set head_net [[$head findITerm Y] getNet]

@@ -1,0 +1,89 @@
+Runs top-29 to top-32: ingress hold at the tree step
+=====================================================
+
+Runs top-29 to top-31 start from run top-23's placement (the grid of commit
+ba5921f) and build the tree of run top-27. Their figures are the flow's, on
+placement parasitics with both corners loaded, and rest on the SRAMs'
+typical-only views (estimates).
+
+Cause
+-----
+
+Before this set, about 2,400 ingress inputs missed hold at FF by 50 to 90 ps
+(run top-24, 1,408 of them between -70 and -90 ps). An input's minimum delay
+of zero counts from the mean arrival, and the sign-off's reference pin and
+the capture register each carry a 5% derate on about 395 ps of insertion at
+FF, with no common path credited between them. Run top-31's ingress path at
+the tree step, before any hold buffer, reads so at FF::
+
+   gen_port[12].u_buf.queue_tail[10]$_DFFE_PP_/CLK   446.6   (reference pin, early)
+   gen_port[4].u_edge.beat_data[66]$_DFF_P_/CLK      494.2   (capture, late)
+   clock uncertainty 10.0, library hold time 4.9
+
+The ingress registers stand in the 5.4 um edge columns between the die's
+edges and the outer SRAMs, which they fill to 62% with their port buffers
+at placement (run top-27), so the repair's buffers there cannot be placed
+near their registers.
+
+Changes
+-------
+
+- The registers on port paths are balanced at the tree step as well as
+  before the global route, and the registers that only capture inputs get a
+  target 15 ps ahead of the mean (``RED_INPUT_LEAD``) within a 15 ps band.
+- Each ingress port buffer that drives registers alone becomes an
+  HB4xp67_ASAP7_75t_R in the same place (2,383 of them).
+- The hold misses are tabled by kind before and after the tree step's
+  repair (``flow/red_top/hold_kinds.tcl``).
+
+Run top-29 (lead 15 ps) and run top-30 (lead 20 ps)
+---------------------------------------------------
+
+Both balanced the port registers ahead of the SRAMs' clock buffers. Run
+top-30's 10 ps band moved 1,815 registers onto 183 chains and left them
+from -32.0 to +27.8 ps; run top-29's moved 432 and left them from -21.4 to
++24.5 ps. The SRAMs' 32 BUFx24 clock buffers, the scan stitching and the
+legalization that followed moved the mean by 17 ps, and at the tree report
+the port registers lay from -35.4 to +71.6 ps (top-29), 1,136 beyond 30 ps
+at SS and 85 at FF. Run top-30's hold repair met its cap (11,743 buffers,
+-143.7 ps) and it was stopped. Run top-29's repair ended at -29.0 ps (the
+``axil_clk`` registers), but the legalization after it failed::
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+on hold buffers and ingress registers in the edge columns (the repair's own
+count printed 1 buffer; the names run to hold35525).
+
+Run top-31
+----------
+
+Run top-31 balanced the port registers again before the repair, in chains
+of at most 6 registers within 20 um (a BUFx4 with 12 had given 90 ps of
+clock slew at SS in run top-29), and left the ingress nets out of the hold
+repair. The second balance met a mean 15 ps later than the first and its
+one-stage chains overshot: the port registers lay from -30.0 to +79.3 ps,
+1,007 beyond 30 ps at SS and 8 at FF. Hold by kind, worst of both corners
+(ps):
+
+.. table:: Run top-31, hold at the tree step
+
+   ==================================================  =========  ========  ========  =========  ========  ========
+   kind                                                before     worst     mean      after      worst     mean
+   ==================================================  =========  ========  ========  =========  ========  ========
+   input port to register                              2,245      -98.3     -29.4     2,206      -56.6     -28.9
+   register to register, capture 0 to 30 ps late       822        -76.0     -10.2     0
+   register to SRAM input                              587        -31.9     -11.3     0
+   register to register, capture 30 ps or more late    76         -99.6     -20.1     0
+   SRAM or tile to register                            73         -47.3     -21.3     0
+   other (``axil_clk``)                                69         -243.1    -125.9    32         -80.5     -14.3
+   scan enable to register                             107        -215.6    -93.0     0
+   register to register, capture early                 61         -37.7     -5.6      0
+   total                                               4,040                          2,238
+   ==================================================  =========  ========  ========  =========  ========  ========
+
+The repair added 4,469 buffers (+0.3% area) and the legalization passed.
+The ``axil_clk`` misses are those of the flow's two-corner session
+(``signoff/pending``). The ingress inputs keep about 29 ps each at the mean.
+The step before the global route stopped at once: its port balance gave a
+new chain an existing name (``dbInst_create`` returned NULL), since both
+steps number their chains from 1. Chains now take the next free name.
