@@ -399,11 +399,11 @@ the pin before the delay line). The trunk and the spine tree take about
             (placement of run top-23)             (144)                           gate pins)
    =======  ====================================  ===============  =============  ==============
 
-At the tree step, once the SRAMs' clock buffers hang on their taps, and
-again before the global route, ``flow/red_top/port_balance.tcl`` moves every
-register on a port path that lies more than 20 ps from its target at the
-slow corner onto a chain of delay buffers from its leaf, or, if it is late,
-from a net one or two buffers up its branch. The target is the mean arrival
+At the tree step, before the hold repair, ``flow/red_top/port_balance.tcl``
+moves every register on a port path that lies more than 20 ps from its
+target at the slow corner onto a chain of delay buffers from its leaf, or,
+if it is late, from a net one or two buffers up its branch. A second balance
+before the global route made the spread worse (run top-31) and is off. The target is the mean arrival
 of ``clk``, from which the port budgets count, and the sign-off holds the
 registers on port paths within 50 ps of it at every corner (5% of the
 period). Registers that only capture inputs have a target 15 ps ahead of

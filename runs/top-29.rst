@@ -87,3 +87,39 @@ The ``axil_clk`` misses are those of the flow's two-corner session
 The step before the global route stopped at once: its port balance gave a
 new chain an existing name (``dbInst_create`` returned NULL), since both
 steps number their chains from 1. Chains now take the next free name.
+
+Run top-32: edge columns of 8.1 um
+----------------------------------
+
+Run top-32 widened the edge columns from 5.4 to 8.1 um (``macros.tcl``), so
+the SRAM pairs' gaps narrowed from 12.45 to 11.07 um, placed again from run
+top-23's synthesis, balanced the port registers once, after the SRAMs'
+clock buffers, and let the hold repair mend the ingress inputs too. Hold by
+kind (ps):
+
+.. table:: Run top-32, hold at the tree step
+
+   ==================================================  =========  ========  ========  =========  ========  ========
+   kind                                                before     worst     mean      after      worst     mean
+   ==================================================  =========  ========  ========  =========  ========  ========
+   input port to register                              2,265      -113.0    -37.5     0
+   register to SRAM input                              815        -34.1     -17.3     0
+   register to register, capture 0 to 30 ps late       759        -69.0     -10.2     5          -8.5      -3.4
+   register to register, capture 30 ps or more late    191        -99.4     -38.7     29         -25.9     -11.2
+   SRAM or tile to register                            78         -75.7     -29.9     20         -16.4     -7.4
+   other (``axil_clk``)                                92         -228.1    -119.8    33         -129.9    -109.0
+   scan enable to register                             97         -194.7    -90.1     0
+   register to register, capture early                 56         -7.5      -2.6      0
+   register to output port                             2          -49.7     -37.9     0
+   total                                               4,355                          87
+   ==================================================  =========  ========  ========  =========  ========  ========
+
+Every ingress input met hold after the repair, but the legalization after
+it failed on five of port 1's ingress registers (DPL-0036), so the wider
+column nearly but not quite holds the ingress registers with their delay
+cells. The port balance's one-stage chains again came out late (port
+registers from -26.5 to +72.5 ps at SS): a chain's one BUFx4 stands at its
+source's driver and drives the wire to its registers, which takes more than
+the 25 ps estimated. A late one-stage chain now moves its head one buffer
+up the branch. Run top-33 takes the plan's 9.0 um edge columns (pair gaps of
+10.64 um).

@@ -36,11 +36,18 @@ if {[info exists ::env(RED_GATE_BALANCE)] && $::env(RED_GATE_BALANCE)} {
 }
 sta::worst_slack_cmd max
 
+# The tree step balances the port registers before its hold repair. A second balance here made
+# them worse in run top-31 (120 registers beyond 30 ps of the mean before it, 998 after it, and
+# 557 with a chain's head moved up the branch when late): a new chain's one stage drives the
+# wire from its source's driver to its registers, and its delay is not known until it is placed.
+# It runs only when RED_GRT_PORT_BALANCE is 1.
 red_port_spread
-red_port_balance 20.0 25.0 3 -placement
-detailed_placement
-estimate_parasitics -placement
-red_port_spread
+if {[info exists ::env(RED_GRT_PORT_BALANCE)] && $::env(RED_GRT_PORT_BALANCE)} {
+  red_port_balance 20.0 25.0 3 -placement
+  detailed_placement
+  estimate_parasitics -placement
+  red_port_spread
+}
 
 # slew repair on placement parasitics
 # Run top-10's sign-off found 583 pins over the 0.32 ns slew limit at SS, among them scan-in

@@ -94,6 +94,10 @@ proc red_port_arrival {pin} {
 # a clock buffer at x y (dbu), fed by a net; returns {instance output_net}
 proc red_port_buffer {name net x y} {
   set block [ord::get_db_block]
+  # the tree step and the step before the global route both make chains
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    append name _b
+  }
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
@@ -194,11 +198,7 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
       }
       set cx [expr {$sx / [llength $part]}]
       set cy [expr {$sy / [llength $part]}]
-      # the tree step and the step before the global route both make chains
       set name "clk_port_[incr ::red_port_chain]"
-      while {[$block findInst ${name}_0] ne "NULL"} {
-        set name "clk_port_[incr ::red_port_chain]"
-      }
       set net $source
       set chain_buffers {}
       # the first buffer stands at the source's driver, so that the source net does not stretch
