@@ -69,10 +69,13 @@ check:
 	$(MAKE) --no-print-directory -j 8 -k --output-sync=target model-test check-tile check-top \
 	  fourstate-selftest latency floorplan-check-tile early
 
-# Both levels to GDS and their views: the top's flow reads the routed tile's views and GDS.
+# Both levels to GDS and their views: the top's flow reads the routed tile's views and GDS, and
+# the top's timing ECO runs on its routed database ahead of the finishing stage.
 layout:
 	$(MAKE) red_tile-final
 	$(MAKE) red_tile-views
+	$(MAKE) red_top-route
+	$(MAKE) red_top-eco
 	$(MAKE) red_top-final
 	$(MAKE) red_top-views
 

@@ -123,3 +123,42 @@ source's driver and drives the wire to its registers, which takes more than
 the 25 ps estimated. A late one-stage chain now moves its head one buffer
 up the branch. Run top-33 takes the plan's 9.0 um edge columns (pair gaps of
 10.64 um).
+
+Timing ECO stage on run top-10's routed database
+------------------------------------------------
+
+The ECO's hold repair had not ended a pass after 20 minutes in an earlier
+trial. Stack samples of the stalled repair read::
+
+   mazeRouteMSMD <- FastRouteCore::run <- GlobalRouter::findRouting
+   <- GlobalRouter::updateDirtyRoutes <- est::EstimateParasitics::updateParasitics
+   <- rsz::RepairHold::makeHoldDelay
+
+The installed ``repair_timing`` sets the parasitics source to the detailed
+routing whenever the design is routed (``design_is_routed``), and that
+source keeps its estimates up to date by running the global router after
+every inserted buffer. The extraction in the same session does not cause it:
+with the SPEF read from a file the router ran on every buffer as well. The
+stage (``flow/red_top/eco.tcl``) now reads the extraction over placement
+estimates, stubs ``design_is_routed`` out while the repairs run, holds the
+unchanged cells while the new ones are legalized (alone, the legalizer moved
+27,178 cells by up to 134 um), and routes again every net whose cells or
+pins changed. It is a step of ``make layout`` between the route and the
+finishing stage.
+
+.. table:: ECO repairs on run top-10's routed database (both corners in one session, 2 threads)
+
+   ===================================  ===========  ===========  ==========  ==========
+   figure (ps)                          SS setup     SS hold      FF setup    FF hold
+   ===================================  ===========  ===========  ==========  ==========
+   before                               -342.1       -317.9       -39.1       -219.9
+   after the repairs (new nets          -181.4       -101.5       +73.0       -93.7
+   estimated)
+   ===================================  ===========  ===========  ==========  ==========
+
+The hold repair took 333 to 357 s and the setup repair 600 to 690 s. They
+added 9,532 cells and changed 246 (the repair's own count, RSZ-0032, gives
+only its last pass), the legalization moved 9,778 cells by up to 135.8 um,
+and 19,666 nets were left to route again. That detailed route was stopped in
+its pin access after 3 minutes: on 2 threads it would not have ended within
+the trial's 90 minutes, so the routed result of the stage is not measured.

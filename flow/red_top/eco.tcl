@@ -1,8 +1,6 @@
-# Timing ECO on the routed top (make red_top-eco).
+# Timing ECO on the routed top (make red_top-eco, a step of make layout).
 #
-# The tree step repairs on placement parasitics, and the routed wires move
-# hold and setup again. This stage extracts the routed database, repairs hold and setup on those
-# parasitics at both corners, and routes only the nets whose pins were added, resized or moved.
+# The tree step repairs on placement parasitics, and the routed wires move hold and setup again.
 # Note that with both corners loaded the divided clock axil_clk gets the slow corner's latency up
 # to its divider at the fast corner too, so some buffers on clk to axil_clk paths are repairs of
 # misses that sign-off, one corner at a time, does not see.
@@ -15,59 +13,144 @@ source $::env(TOP_SDC)
 source [file join $::env(TOP_FLOW) layer_rc.tcl]
 set_propagated_clock [all_clocks]
 
+proc eco_report {stage} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %s, %s corner: worst setup slack %.1f, worst hold slack %.1f" $stage $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  report_tns -digits 1
+}
+
 # extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_route_eco_start.spef
 write_spef $spef
-# The extraction is read over placement estimates. Note that in the trial on run top-10 the hold
-# repair still updated the global router's routes over the whole die after each buffer, with or
-# without these estimates, and had not ended its first pass after 20 minutes. The stage is not
-# part of make layout until that is solved.
+
+# The estimates go in first and the extraction over them, so every routed net keeps its extracted
+# parasitics and only the nets that the repairs add or change are estimated.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-puts "eco: before"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+eco_report before
 
 # cells as routed
+# A cell swapped to a master with the same outline, pins and routing obstructions (a threshold
+# voltage swap) counts as unchanged, since its wires still fit.
+proc eco_layout {master} {
+  global eco_layouts
+  set name [$master getName]
+  if {![info exists eco_layouts($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+        lappend shapes $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set eco_layouts($name) $shapes
+  }
+  return $eco_layouts($name)
+}
+
+proc eco_as_routed {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before $name]
+                && [dict get $::before $name] eq [list [$inst getLocation] [eco_layout [$inst getMaster]]]}]
+}
+
+proc eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [eco_layout [$inst getMaster]]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [eco_pins $net]
+  }
 }
 
 # repairs
-# They run outside the global router's incremental mode, and new nets are routed once they are
-# done.
+# The routed check is stubbed out while the repairs run, so that they keep the placement estimates
+# for the nets they change. On a routed design repair_timing switches to the detailed routing as
+# its parasitics source, which it keeps up to date by running the global router over the changed
+# nets after every buffer, and in a trial on run top-10's routed database the hold repair had not
+# ended its first pass after 20 minutes. The changed nets are routed once the repairs are done.
 remove_fillers
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} { return 0 }
 set hold_margin [expr {[info exists ::env(RED_ECO_HOLD_MARGIN)] ? $::env(RED_ECO_HOLD_MARGIN) : 5}]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4} message]} {
+if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
-if {[catch {repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal} message]} {
+if {[catch {log_cmd repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
   puts "eco: setup repair stopped: $message"
 }
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
+eco_report repaired
+
+# legalization
+# The cells that the repairs left alone are held while the new and resized ones are legalized. On
+# its own the legalizer moved 27,178 cells of run top-10's routed database by up to 134 um in a
+# trial, which sent 42,780 nets back to the router.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [eco_as_routed $inst]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # nets to route again
+# A net is routed again when a cell on it was added, moved or given another layout, and when its
+# pins changed, which also catches the setup repair's pin swaps.
 set touched [dict create]
+set added 0
 set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[eco_as_routed $inst]} {
     continue
   }
-  incr changed
+  if {[dict exists $before [$inst getName]]} {
+    incr changed
+  } else {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} { continue }
     dict set touched [$net getName] $net
   }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} { continue }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 
 # A reconnected pin marks its net for the incremental global route.
 global_route -start_incremental
@@ -82,13 +165,13 @@ dict for {name net} $touched {
     $iterm connect $net
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-detailed_route {*}$route_args
+log_cmd detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -99,8 +182,5 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-puts "eco: after"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+eco_report after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
