@@ -426,15 +426,18 @@ light load) in the BUFx2's place, and the remainder is about 30 ps an input
 (run top-31, before the hold repair).
 
 The 2,400 ingress registers stand in the edge columns between the die's west
-and east edges and the outer SRAMs, 5.4 um wide and 147 um tall, which they
-fill to 62% at placement (run top-27, with the port buffers). A second
-delay cell for each input does not fit there: run top-28's cells were spread
-by legalization and cost 776 ps of setup, and run top-29's hold repair put
-about 10,000 buffers there that could not be legalized. The tree step's hold
-repair therefore leaves the ingress inputs alone (their nets are marked
-do-not-touch while it runs), and their misses are listed. Edge columns of
-8.1 um, with SRAM pair gaps of 11.07 um in place of 12.45, are tried in run
-top-32.
+and east edges and the outer SRAMs, 147 um tall. At 5.4 um wide they were
+62% full at placement (run top-27, with the port buffers), and a second
+delay cell for each input did not fit: run top-28's cells were spread by
+legalization and cost 776 ps of setup, and the hold repair's buffers could
+not be legalized in run top-29 (nor at 8.1 um, in run top-32, where five
+registers were left over). The columns are therefore 9.0 um wide, the width
+first planned, and the SRAM pairs' gaps narrow from 12.45 to 10.64 um. Run
+top-33 then mended every ingress input at the tree step and routed globally
+without overflow. Run top-31, on the 5.4 um columns, left the ingress nets out
+of the repair, as ``RED_INGRESS_HOLD=0`` now does (their nets are marked
+do-not-touch while it runs), and its ingress inputs keep about 57 ps of hold
+to mend.
 
 ``axil_clk`` is the output of the divider's clock gate, whose enable is a
 phase flop that toggles every ``clk`` cycle. It is high for 0.5 ns of its

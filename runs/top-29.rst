@@ -162,3 +162,41 @@ only its last pass), the legalization moved 9,778 cells by up to 135.8 um,
 and 19,666 nets were left to route again. That detailed route was stopped in
 its pin access after 3 minutes: on 2 threads it would not have ended within
 the trial's 90 minutes, so the routed result of the stage is not measured.
+
+Run top-33: edge columns of 9.0 um
+----------------------------------
+
+Run top-33 is run top-32 with the plan's 9.0 um edge columns (pair gaps of
+10.64 um) and the one-stage chains' move up the branch. Before the hold
+repair the port registers lay from -48.7 to +83.6 ps at SS (162 beyond
+30 ps) and from -38.3 to +55.8 ps at FF (74). The ingress inputs missed
+hold at 1,283 endpoints by 6.1 ps on average (worst -90.0 ps), against 2,265
+by 37.5 ps in run top-32. The repair left only the 32 ``axil_clk`` endpoints
+of the two-corner session (worst -45.4 ps), and the legalization passed.
+
+The global route ended without overflow after 10 extra iterations. On its
+parasitics (flow's two-corner session) setup is -178.2 ps on the AXI4-Lite
+read data registers (``u_regs.s_axil_rdata``, ``axil_clk``) and -120.4 ps
+on ``u_regs.counter`` (``clk``), and 1,032 endpoints miss hold, most of them
+by a few picoseconds:
+
+.. table:: Run top-33, hold on the global route
+
+   ==================================================  =========  ========  ========
+   kind                                                endpoints  worst     mean
+   ==================================================  =========  ========  ========
+   register to register, capture 30 ps or more late    325        -21.9     -6.8
+   register to SRAM input                              267        -28.3     -11.5
+   register to register, capture 0 to 30 ps late      219        -20.2     -3.7
+   SRAM or tile to register                            178        -26.4     -8.6
+   other (``axil_clk``)                                32         -36.9     -15.3
+   input port to register                              6          -77.1     -59.8
+   register to register, capture early                 5          -3.4      -1.4
+   total                                               1,032
+   ==================================================  =========  ========  ========
+
+These are for the ECO stage. The port registers lay from -62.1 to +94.7 ps
+about the mean at SS (439 beyond 30 ps): the legalization after the hold
+repair moved cells by up to 61.8 um, and the egress output registers behind
+their clock gates came up to 122 ps late. The run's detailed route was
+started from this global route.

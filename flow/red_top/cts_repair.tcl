@@ -173,20 +173,6 @@ foreach round {b c d} {
 puts [format "cts_repair: register tree after the region trim: %d registers, %.1f / %.1f / %.1f / %.1f / %.1f ps" \
   {*}[red_tree_spread $root_net]]
 
-# port registers
-# The registers on port paths go to the mean arrival, and those that only capture inputs to
-# RED_INPUT_LEAD ahead of it (port_balance.tcl), before the SRAMs' clocks are set from their
-# registers and before any hold repair reads them. In run top-27 they lay from 40 ps before to
-# 65 ps after the mean at this point, and the late ingress registers took the most hold buffers.
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-red_port_spread
-red_port_balance 20.0 25.0 3 -placement
-estimate_parasitics -placement
-red_port_spread
-
 # SRAM clocks
 # Each SRAM is clocked by a buffer of its own, fed from the net of the ungated register tree that
 # makes the SRAM's clock arrive about RED_SRAM_LEAD ahead of the earliest register that drives its
@@ -366,8 +352,11 @@ detailed_placement
 # The hold margin is 5 ps: in run top-6, 10 ps took the repair to its cap of 15% of the cells
 # (10,394 buffers) with 14,528 endpoints to mend, some of them on axil_clk paths that only the
 # flow's two-corner session shows (see signoff/pending).
-# The SRAMs' clock buffers load the taps that they hang on, and the mean moved by 17 ps after the
-# first balance in run top-29, so the port registers are balanced once more.
+# port registers
+# The registers on port paths go to the mean arrival, and those that only capture inputs to
+# RED_INPUT_LEAD ahead of it (port_balance.tcl), once the SRAMs' clock buffers hang on their taps:
+# those buffers load the taps, and the mean moved by 15 to 17 ps after a balance ahead of them
+# (runs top-29 and top-31).
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
@@ -463,12 +452,12 @@ if {[info exists ::env(RED_INPUT_HOLD)] && $::env(RED_INPUT_HOLD)} {
 source [file join [file dirname [info script]] hold_kinds.tcl]
 red_hold_kinds "before hold repair"
 
-# The ingress inputs are left out of the hold repair. Their registers fill the 5 um column
-# between the west and east die edges and the data SRAMs, and in run top-29 the repair's 10,000
-# or so buffers, most of them there, could not be legalized (DPL-0036). What they still miss
-# stands in the hold table below and in signoff/pending.
+# The ingress inputs can be left out of the hold repair (RED_INGRESS_HOLD=0). With the edge columns
+# at 5.4 um the repair's buffers for them could not be legalized in run top-29 (DPL-0036), and run
+# top-31 left them out. At 9.0 um (run top-33) the repair mends them and legalization passes.
+set ingress_hold [expr {![info exists ::env(RED_INGRESS_HOLD)] || $::env(RED_INGRESS_HOLD)}]
 foreach net $::red_ingress_nets {
-  $net setDoNotTouch 1
+  $net setDoNotTouch [expr {!$ingress_hold}]
 }
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message]} {
   puts "cts_repair: hold repair stopped: $message"

@@ -80,8 +80,10 @@ dict for {k inst} $tiles {
 lassign [master_size fakeram7_64x256] data_width data_height
 lassign [master_size fakeram7_64x21] side_width side_height
 # The pairs fill the die's width between the edge columns, and their inner gap takes the rest.
+# An edge column holds 1,200 ingress registers with their port buffers and hold cells: at 5.4 um
+# the hold repair's cells could not be legalized there (runs top-29 and top-32, 8.1 um).
 set pair_spacing 0.432
-set edge_column 5.4
+set edge_column 9.0
 set row_clearance 5.4
 set band_clearance 1.08
 set pair_gap [snap_down [expr {($die_width - 2 * $edge_column - 2 * $pair_spacing) / 4 - 2 * $data_width}] $site]

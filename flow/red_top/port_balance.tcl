@@ -264,11 +264,27 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
         odb::dbNet_destroy $head_net
         dict set chain buffers [lrange $chain_buffers 1 end]
         incr removed
+      } elseif {$arrival ne "" && $arrival > $target + $reach} {
+        # A late chain of one stage moves its head one buffer up the branch: the stage drives
+        # the wire from the source's driver to its registers and can take 50 ps more than the
+        # 25 ps estimated (run top-32).
+        set source [dict get $chain source]
+        set driver [$source getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+          set up [[[$driver getInst] findITerm A] getNet]
+          if {$up ne "NULL"} {
+            set head [lindex $chain_buffers 0]
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect $up
+            dict set chain source $up
+            incr removed
+          }
+        }
       }
       lappend updated $chain
     }
     set chains $updated
-    puts "port_balance: round $round: $added stages added, $removed taken out"
+    puts "port_balance: round $round: $added stages added, $removed taken out or moved up"
     if {$added == 0 && $removed == 0} { break }
   }
   return [llength $chains]
