@@ -242,3 +242,80 @@ line or run that must show the fix.
      - low
      - A gate whose output net has a port or no register stays whole.
      - the tree step of every run (``cts_tree`` whole gate line)
+
+The spine's wider edge columns and the ingress delay cells (Plan of
+Itajai-RED, Clock tree, Ingress hold) were reviewed against the requirements
+by reading the plan and the scripts and working the cases by hand from the
+kit's LEF and Liberty figures. The cases with a fault are below. Cases
+worked without one: the 9.0 um column holds its registers, port buffers and
+one hold cell an input at about 54% (63% with two), the 10.64 um pair gap
+has 222 M5 and 297 M3 tracks for the 521 signal pins of a 64x256's M4 edge,
+the SRAM inputs keep about 20 ps of hold at FF from the 100 ps lead, and the
+ingress inputs meet hold at SS by about 26 ps.
+
+.. list-table:: Edge column review
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E1
+     - A 10.64 um pair gap gives 500 um2 per pair row, and the two ports'
+       640 registers each (operand, holding, pairing and one staged block)
+       take 467 um2 of it as SDFHx1, so about 350 of them are placed in the
+       band, up to 47 um from the SRAMs' write pins.
+     - medium
+     - Not fixed yet. The operand and holding registers alone fit (37%);
+       the pairing and staging registers would get a band region beside
+       their pair.
+     - run top-33's placed database: cell area in each gap, ``gen_port``
+       registers outside it and the write paths' slack at SS (not yet read)
+   * - E2
+     - The plan's die outline and its pair gap (24 um, ``port_buf`` in the
+       gap) are those of the 380 um die first planned, not the 327.456 um
+       die that ``macros.tcl`` builds.
+     - medium
+     - The Ingress hold section gives the built figures (9.0 um columns,
+       10.64 um gaps); the Die outline section keeps the first derivation
+       and is not yet rewritten.
+     - the ``macros:`` line of every floorplan step
+   * - E3
+     - The plan's ingress hold figures disagreed with each other and with
+       the scripts' comments (55, 30, 57 and 75 ps), and by the kit's
+       figures a register at the mean is short by only 6 to 12 ps once its
+       port buffer is a delay cell.
+     - medium
+     - The plan quotes run top-31's measured misses before and after the
+       repair, where the registers lay up to 79 ps after the mean.
+     - ``hold_kinds`` lines of the tree step
+   * - E4
+     - The capture registers' band (15 ps ahead of the mean, within 15 ps)
+       admits a register at the mean, with no lead at all, and 15 ps at SS
+       is about 10 ps at FF.
+     - low
+     - None yet: a narrower band needs finer steps than the 25 ps chain
+       stage.
+     - ``port_balance`` spread lines
+   * - E5
+     - HB4xp67_ASAP7_75t_R takes 94 to 124 ps at SS on its falling arc, not
+       the 75 ps of its rising one, so three hold cells an input would fail
+       ingress setup.
+     - low
+     - The comment gives both arcs. The repair's cells are not capped per
+       input.
+     - ingress setup at SS on the routed top
+   * - E6
+     - A comment in ``port_balance.tcl`` gave the sign-off's port window as
+       30 ps, the plan as 50 ps (5% of the period, as the sign-off's report
+       states).
+     - low
+     - The comment gives 50 ps.
+     - reading the script
+   * - E7
+     - A comment in ``cts_repair.tcl`` still spoke of a 5 um column.
+     - low
+     - Corrected to the 9.0 um column.
+     - reading the script

@@ -421,9 +421,11 @@ register's, about 10% of 395 ps at FF, with no common path credited between
 an input's reference pin and its register. With the 10 ps hold uncertainty
 and the flip-flop's 5 ps, an input needs about 55 ps at FF, less what its
 wire and port buffer give. Each ingress port buffer that drives registers
-alone is therefore an HB4xp67_ASAP7_75t_R (38 ps at FF, 75 ps at SS at a
-light load) in the BUFx2's place, and the remainder is about 30 ps an input
-(run top-31, before the hold repair).
+alone is therefore an HB4xp67_ASAP7_75t_R in the BUFx2's place (38 ps at FF,
+and at SS 75 ps rising and up to 124 ps falling, at a light load). Before
+the hold repair of run top-31, with its registers from 31 ps before to 79 ps
+after the mean at SS, 2,245 ingress inputs still missed hold, by 29.4 ps on
+average and 98.3 ps at worst.
 
 The 2,400 ingress registers stand in the edge columns between the die's west
 and east edges and the outer SRAMs, 147 um tall. At 5.4 um wide they were
@@ -431,13 +433,13 @@ and east edges and the outer SRAMs, 147 um tall. At 5.4 um wide they were
 delay cell for each input did not fit: run top-28's cells were spread by
 legalization and cost 776 ps of setup, and the hold repair's buffers could
 not be legalized in run top-29 (nor at 8.1 um, in run top-32, where five
-registers were left over). The columns are therefore 9.0 um wide, the width
-first planned, and the SRAM pairs' gaps narrow from 12.45 to 10.64 um. Run
+registers were left over). The columns are therefore 9.0 um wide, and the SRAM
+pairs' gaps narrow from 12.45 to 10.64 um. Run
 top-33 then mended every ingress input at the tree step and routed globally
 without overflow. Run top-31, on the 5.4 um columns, left the ingress nets out
 of the repair, as ``RED_INGRESS_HOLD=0`` now does (their nets are marked
-do-not-touch while it runs), and its ingress inputs keep about 57 ps of hold
-to mend.
+do-not-touch while it runs), and 2,206 of its ingress inputs keep up to 56.6 ps
+(28.9 ps on average) of hold to mend.
 
 ``axil_clk`` is the output of the divider's clock gate, whose enable is a
 phase flop that toggles every ``clk`` cycle. It is high for 0.5 ns of its

@@ -372,10 +372,9 @@ if {[info exists ::env(RED_CTS_REPAIR)] && !$::env(RED_CTS_REPAIR)} {
 
 # Input buffers
 # Each ingress input whose port buffer drives register inputs alone gets a delay cell as that
-# buffer: HB4xp67_ASAP7_75t_R takes about 38 ps at FF and 75 ps at SS against the BUFx2's 14 and
-# 25 (light load), in the buffer's own place. The ingress registers stand in the 5 um column
-# between the die edge and the data SRAMs, where added cells were spread by legalization in run
-# top-28.
+# buffer: HB4xp67_ASAP7_75t_R takes about 38 ps at FF and, rising, 75 ps at SS (falling up to
+# 124 ps) against the BUFx2's 14 and 25 (light load), in the buffer's own place. The ingress
+# registers stand in the 9.0 um edge columns between the die edge and the data SRAMs.
 set swapped 0
 set ::red_ingress_nets {}
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]

@@ -2,7 +2,7 @@
 #
 # Port budgets count from the mean clock arrival of all registers (the sign-off's
 # at_mean_arrival), and the sign-off's clock check holds the registers on port paths within a
-# window of that mean at every corner (ASAP7: 5% of the period or 30 ps). The register tree
+# window of that mean at every corner (ASAP7: 5% of the period, 50 ps). The register tree
 # spreads its leaves over about 70 ps from the 10th to the 90th percentile, and the port
 # registers (ing_edge, egress output, reset, scan chain ends) sit on whatever leaf is near them:
 # in run top-8's tree they lay from 96 ps before to 108 ps after the mean at the slow corner
