@@ -222,3 +222,31 @@ it::
 
 So the register polarity of commit 7d91a0c and the chains that start at the
 tiles' scan inputs (commit a4a5137) hold in a laid-out top.
+
+Run top-34: port chains at their registers
+------------------------------------------
+
+Run top-34 repeated run top-33's tree step on its placement with every
+buffer of a port chain at its registers' centre, the source net reaching it
+there. Its scan chain file was run top-33's as restitched by that run's tree
+step, the placement's own having been overwritten. Before the hold repair:
+
+.. table:: Port chains, tree step before the hold repair (SS unless stated)
+
+   ==============================  ======================  ======================
+   figure                          run top-33 (at source)  run top-34 (at centre)
+   ==============================  ======================  ======================
+   register clock pins over 60 ps  84 (worst at a chain)   0
+   port registers about the mean   -48.7 to +83.6 ps       -40.4 to +83.5 ps
+   beyond 30 ps, SS / FF           162 / 74                233 / 79
+   all registers                   561.2 to 707.5 ps       561.2 to 716.3 ps
+   ==============================  ======================  ======================
+
+The chain slew is cured, and the flow now places chains so. The port
+registers are not: the same registers stay outside the window in both runs
+(port 5's ingress registers up to 84 ps late, port 13's up to 40 ps early),
+and after the hold repair and its legalization they lay from -50.3 to
++88.0 ps (409 beyond 30 ps). The hold repair left the 32 ``axil_clk``
+endpoints only, and setup after the tree step's repair was -100.0 ps at a
+clock gate copy's enable (``clk_gate_clone_2770/ENA``), which also stands
+among run top-33's worst on its global route.

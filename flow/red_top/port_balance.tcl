@@ -14,9 +14,9 @@
 # length, at an estimated 25 ps a stage (a BUFx4 with one load, slow corner), brings the
 # arrival nearest the mean. Registers that share that net and length, within 20 um of each other
 # and up to 6 at a time, share a chain (a BUFx4 gave 12 registers 90 ps of clock slew at SS in
-# run top-29): its first buffer stands at the source net's driver, the
-# rest at the registers' centre. Then each chain's registers are timed again, and a chain that
-# is still early gets stages at its head and one that is late loses one, in up to three rounds.
+# run top-29), whose buffers stand at the registers' centre. Then each chain's registers are timed
+# again, and a chain that is still early gets stages at its head and one that is late loses one
+# or, with one stage, moves up the branch, in up to three rounds.
 #
 # A trial on run top-8's tree (placement parasitics) moved 2,024 of 2,633 port flip-flops onto
 # 325 chains: the registers beyond 30 ps of the mean fell from 1,693 to 41, and their spread
@@ -204,12 +204,12 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
       # the first buffer stands at the source's driver, so that the source net does not stretch
       # to the registers; the rest at the registers' centre
       lassign [red_port_driver_location $source $cx $cy] fx fy
+      # Every stage stands at the registers' centre, and the source net reaches it there. With the
+      # first stage at the source's driver (runs top-31 and top-33) that BUFx4 drove the wire to its
+      # registers, up to 73.5 ps of clock slew at SS and later than the 25 ps estimated; at the
+      # centre no register clock pin had more than 60 ps (run top-34).
       for {set i 0} {$i < $count} {incr i} {
-        if {$i == 0} {
-          lassign [red_port_buffer ${name}_$i $net $fx $fy] buffer net
-        } else {
-          lassign [red_port_buffer ${name}_$i $net $cx $cy] buffer net
-        }
+        lassign [red_port_buffer ${name}_$i $net $cx $cy] buffer net
         lappend chain_buffers $buffer
         incr buffers
       }
