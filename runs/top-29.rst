@@ -174,6 +174,11 @@ hold at 1,283 endpoints by 6.1 ps on average (worst -90.0 ps), against 2,265
 by 37.5 ps in run top-32. The repair left only the 32 ``axil_clk`` endpoints
 of the two-corner session (worst -45.4 ps), and the legalization passed.
 
+The tree step's database holds 7,448 hold cells of 543.0 um2, 4.10% of the
+top's 13,245.1 um2 of standard cells, and 2,322 ingress delay cells of 237.0
+um2 (1.79%), against the top's limit of 10% (run top-31: 4,645 hold cells,
+2.59%; a count by instance name and master on each ``4_cts.odb``).
+
 The global route ended without overflow after 10 extra iterations. On its
 parasitics (flow's two-corner session) setup is -178.2 ps on the AXI4-Lite
 read data registers (``u_regs.s_axil_rdata``, ``axil_clk``) and -120.4 ps
