@@ -51,7 +51,7 @@ figures rest on the typical-only SRAM views and are estimates.
    top-31    red_top      global route              -107.1    -7.3k      -67.9     0         n/a    4,469 hold buffers   b272386
    top-32    red_top      CTS (legalization failed) -70.8     -32.1k     -129.9    n/a       n/a    8.1 um edge columns  b272386 (part)
    top-33    red_top      CTS, global route         see rec.  see rec.   -45.4     see rec.  n/a    9.0 um edge columns  04cb787
-   top-31    red_top      detailed route (stopped)  n/a       n/a        n/a       0         n/a    2nd pass not ended   b272386
+   top-31    red_top      detailed route (stopped)  n/a       n/a        n/a       0         7,087  stopped in 3rd pass  b272386
    top-34    red_top      CTS trial                 -100.0    -32.5k     -45.4     n/a       n/a    0 clock pins > 60 ps 73fadc2 (part)
    ========  ===========  ========================  ========  =========  ========  ========  =====  ===================  ==============
 

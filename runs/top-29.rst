@@ -255,3 +255,18 @@ and after the hold repair and its legalization they lay from -50.3 to
 endpoints only, and setup after the tree step's repair was -100.0 ps at a
 clock gate copy's enable (``clk_gate_clone_2770/ENA``), which also stands
 among run top-33's worst on its global route.
+
+Run top-31's detailed route
+---------------------------
+
+Run top-31's detailed route (8 threads) started at once after its global
+route and reached 24 GB, twice run top-10's peak, and its passes took far
+longer than run top-10's, whose whole route took 1.9 hours::
+
+   [INFO DRT-0199]   Number of violations = 36916.    (first pass, about 95 minutes)
+   [INFO DRT-0199]   Number of violations = 7087.     (second pass, about 72 minutes)
+
+For part of the first pass it shared the machine with run top-33's router
+and the tree-step trials. It was stopped in its third pass, so the run has
+no routed database, and the cause of the slower route (the clock tree's
+non-default rule, the denser upper grid or the hold cells) is not known.
