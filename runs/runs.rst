@@ -46,13 +46,13 @@ figures rest on the typical-only SRAM views and are estimates.
    top-25    red_top      CTS trial (stopped)       n/a       n/a        n/a       n/a       n/a    tree as top-23       8e07831
    top-27    red_top      CTS, global route (stop)  -280.0    -26.2k     -132.2    n/a       n/a    11,704 hold buffers  ce202c0
    top-28    red_top      CTS, input delay cells    -775.8    -103.6k    -56.0     n/a       n/a    12,281 hold cells    89e23ad
-   top-29    red_top      CTS (legalization failed) -90.8     -32.7k     -29.0     n/a       n/a    about 10,000 hold    140b638 (part)
+   top-29    red_top      CTS, not legalized        -90.8     -32.7k     -29.0     n/a       n/a    about 10,000 hold    140b638 (part)
    top-30    red_top      CTS (stopped)             -100.0    -32.4k     -143.7    n/a       n/a    11,743 hold buffers  140b638 (part)
    top-31    red_top      global route              -107.1    -7.3k      -67.9     0         n/a    4,469 hold buffers   b272386
-   top-32    red_top      CTS (legalization failed) -70.8     -32.1k     -129.9    n/a       n/a    8.1 um edge columns  b272386 (part)
+   top-32    red_top      CTS, not legalized        -70.8     -32.1k     -129.9    n/a       n/a    8.1 um edge columns  b272386 (part)
    top-33    red_top      CTS, global route         see rec.  see rec.   -45.4     see rec.  n/a    9.0 um edge columns  04cb787
    top-31    red_top      detailed route (stopped)  n/a       n/a        n/a       0         7,087  stopped in 3rd pass  b272386
-   top-34    red_top      CTS trial                 -100.0    -32.5k     -45.4     n/a       n/a    0 clock pins > 60 ps 73fadc2 (part)
+   top-34    red_top      CTS trial                 -100.0    -32.5k     -45.4     n/a       n/a    no clock pin > 60    73fadc2 (part)
    ========  ===========  ========================  ========  =========  ========  ========  =====  ===================  ==============
 
 Records: ``tile-1.rst`` to ``tile-5.rst``, ``bench-1.rst``, ``top-1.rst`` to ``top-7.rst`` (``top-7.rst`` covers top-7 and top-8), ``top-9.rst`` (top-9 to top-11), ``top-12.rst`` (top-12 to top-14 and run top-10's whole sign-off), ``top-15.rst`` (top-15 to top-28, the clock tree by structure), ``top-29.rst`` (top-29 to top-34, ingress hold, port chains and the ECO stage). The DRC column counts the router's violations. Top-10's WNS and hold are the sign-off's (setup at SS, hold at FF); top-9's hold is the repair's figure on the global route, and top-12's figures are the flow's after its hold repair ahead of the global route. The tree trials' area column gives the register clock arrivals at SS before repair; top-20's timing is before any repair, with the gate copies' enable nets not yet buffered. For top-22 the figures are the tree step repair's own, for top-23, top-27 and top-28 those of a timing session on the tree step's database after its hold repair (placement parasitics, both corners). For top-29 to top-34 the tree step's figures are the repair's own, after the setup repair (WNS, TNS) and after the hold repair (hold), and top-31's are the flow's on its global route; "(part)" marks runs whose scripts differ from the commit as their record states (``top-29.rst``).

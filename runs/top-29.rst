@@ -192,7 +192,7 @@ by a few picoseconds:
    ==================================================  =========  ========  ========
    register to register, capture 30 ps or more late    325        -21.9     -6.8
    register to SRAM input                              267        -28.3     -11.5
-   register to register, capture 0 to 30 ps late      219        -20.2     -3.7
+   register to register, capture 0 to 30 ps late       219        -20.2     -3.7
    SRAM or tile to register                            178        -26.4     -8.6
    other (``axil_clk``)                                32         -36.9     -15.3
    input port to register                              6          -77.1     -59.8
