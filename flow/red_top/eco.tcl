@@ -8,10 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
 source [file join $::env(TOP_FLOW) layer_rc.tcl]
-set_propagated_clock [all_clocks]
 
 proc eco_report {stage} {
   foreach corner $::env(CORNERS) {
@@ -33,6 +30,14 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The SDC is read once the extracted parasitics are in, as sign-off reads it: its port delays
+# count from the register clock pin nearest the mean arrival (at_mean_arrival), which it picks
+# from the arrivals at the time it is read. Read before the extraction in a trial on run top-35's
+# global route, it picked a register that the routed wires made 96 ps late, and every ingress
+# input then missed setup by up to 87 ps.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 eco_report before
 
 # cells as routed
@@ -95,6 +100,12 @@ foreach net [$block getNets] {
 remove_fillers
 rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} { return 0 }
+# Slew and capacitance first, on the extracted wires: on run top-35's global route an ingress delay
+# cell drove 14.9 fF to its register with 356 ps of slew at SS, over the 320 ps limit, which the
+# placement estimates of the tree step's repair had not shown.
+if {[catch {log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+  puts "eco: slew repair stopped: $message"
+}
 set hold_margin [expr {[info exists ::env(RED_ECO_HOLD_MARGIN)] ? $::env(RED_ECO_HOLD_MARGIN) : 5}]
 if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
@@ -171,7 +182,49 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-log_cmd detailed_route {*}$route_args
+# The router can stop in its pin access with DRT-1231 on a pin of an untouched net, whose wires
+# block the access that a new neighbour left (closing guide, asap7 ECOs). Such a net loses its
+# wires and gets new guides, and the route starts again, three times at most.
+proc eco_reroute_pins {pins} {
+  global block
+  set nets {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: pin $pin of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  log_cmd global_route -end_incremental
+  return [llength $nets]
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [lmap {whole pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $output] {set pin}]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed (attempt $attempt): $message"
+  }
+  puts "eco: detailed route stopped on [llength $pins] pins without access: [lsort -unique $pins]"
+  puts "eco: [eco_reroute_pins [lsort -unique $pins]] nets lose their wires, attempt [expr {$attempt + 1}]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
