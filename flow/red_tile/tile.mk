@@ -72,12 +72,18 @@ red_tile-final: red_tile-route
 RED_TILE_VIEW_STAGE ?= 6_final
 RED_TILE_VIEWS := $(RED_TILE_WORK)/views
 
+# The views are written beside the old ones and replace only those whose content changed, so that
+# the top's flow, which reads them, is not started again by their dates alone.
 red_tile-views:
-	mkdir -p $(RED_TILE_VIEWS)
+	rm -rf $(RED_TILE_VIEWS)/new && mkdir -p $(RED_TILE_VIEWS)/new
 	for corner in slow fast typ; do \
 	  $(RED_TILE_FLOW) run RUN_SCRIPT=$(RED_TILE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SDC=$(RED_TILE_ROOT)/constraints/red_tile/func.sdc VIEW_STAGE=$(RED_TILE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(RED_TILE_VIEWS) || exit 1; \
+	    CORNERS=$$corner VIEW_SDC=$(RED_TILE_ROOT)/constraints/red_tile/func.sdc VIEW_STAGE=$(RED_TILE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(RED_TILE_VIEWS)/new || exit 1; \
 	done
+	cd $(RED_TILE_VIEWS)/new && for view in *; do \
+	  if cmp -s $$view ../$$view; then rm $$view; else mv $$view ../$$view && echo "red_tile-views: $$view changed"; fi; \
+	done
+	rmdir $(RED_TILE_VIEWS)/new
 
 red_tile-final-timing: red_tile-final
 	$(RED_TILE_FLOW) run RUN_SCRIPT=$(RED_TILE_ROOT)/flow/red_tile/final_timing.tcl RUN_LOG_NAME_STEM=final_timing

@@ -102,6 +102,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_report.tcl
 # threads) and at 25 to 61 through the next 40, at an SRAM's pins and at die-edge pins. It stops
 # after 20 passes; what is left is for a scripted repair after routing.
 export DETAILED_ROUTE_END_ITERATION = 20
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/drt_rules.tcl
 # What the router leaves can be repaired in the same session: the nets in its report lose their
 # wires and are routed again, in rounds of at most eight passes (route_repair.tcl). In a trial on
 # the routed tile with three nets taken off, a round repeated the router's pin access and its
