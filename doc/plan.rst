@@ -325,7 +325,11 @@ in the spine and in the edge strips only. The distribution is built by
    sixteenth of the die's width (81.864, 40.932, 20.466 um) end at the
    centres of eight slices, each 40.932 um wide, so every path from the
    centre to a slice tap has the same length and load. The trunk and the
-   spine tree carry a rule of twice the width and spacing.
+   spine tree carry a rule of twice the spacing. Its width, also doubled
+   for the global route, is the layers' own in the detailed route
+   (``flow/red_top/drt_rules.tcl``): at double width run top-35's router
+   was left with 94 violations on these nets alone, 90 of them Rect Only
+   shapes on M4 and M5 at the spine buffers' vias.
 3. Regions. A slice tap feeds two roots for each of its halves north and
    south of the centre line: one for the half's clock gates and one for its
    ungated registers, 16 regions of 40.9 x 73.4 um. The edge strips are cut

@@ -322,7 +322,8 @@ dict for {key members} $regions {
 }
 
 # The trunk and the spine tree get double width and spacing; the region trees carry no rule
-# (run top-5: a rule on the egress rows' nets took tracks that the global route lacked).
+# (run top-5: a rule on the egress rows' nets took tracks that the global route lacked). The
+# detailed route keeps the spacing at the layers' own width (drt_rules.tcl).
 create_ndr -name clk_trunk -spacing *2 -width *2
 foreach net [concat $trunk_nets [lmap entry $level_nets {lindex $entry 0}]] {
   assign_ndr -ndr clk_trunk -net [$net getName]
