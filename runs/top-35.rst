@@ -170,6 +170,17 @@ minutes, a route of the whole top again. It was stopped there, so the
 stage has still no routed result; the sign-off runs below are on the
 route before the ECO, finished on its own (run top-35r).
 
+The routed database keeps the global route's guides: 87,764 of its 89,626
+signal nets have guides, as many as have wires, and the router takes every
+net with guides as a net to route. A trial on the routed tile
+(``5_route.odb``, 4 threads) added one buffer on one load of a net, routed
+the two changed nets globally, cleared the guides of the 18,142 others and
+ran five passes of the detailed route: track assignment then took only the
+changed nets' 12 wires, but each pass still went over the whole tile
+(about 2.5 minutes each, 985 s in all), 140 violations were left, and the
+new net, which the incremental global route had given no guide, stayed
+unrouted. Clearing the guides alone is thus no cure.
+
 Sign-off of run top-35r
 -----------------------
 
@@ -236,3 +247,5 @@ The project's checks on the same layout:
 - ``make targets-top``: as on the global route (feedthrough offset 0,
   channels 7.776 and 7.830 um, hold buffers 4.03%, SLVT 1.8%).
 - The routed picture is ``runs/red_top_routed.png`` (the GDS, all layers).
+- ``make scan-sim-top``: 32 chains, 18,173 cells, 1,890 shift cycles and
+  2,085 output checks, PASS.
