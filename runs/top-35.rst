@@ -249,3 +249,9 @@ The project's checks on the same layout:
 - The routed picture is ``runs/red_top_routed.png`` (the GDS, all layers).
 - ``make scan-sim-top``: 32 chains, 18,173 cells, 1,890 shift cycles and
   2,085 output checks, PASS.
+- ``make handoff-views`` (4 threads, about 20 minutes for the top) wrote all
+  24 views of both levels from this build into ``build/handoff``, with their
+  notes. The notes' clock table gives the port registers' mean arrival from
+  the ``clk`` pin as 585.0, 463.5 and 396.2 ps at SS, TT and FF (all
+  registers 599.6, 477.4 and 409.5 ps). These views are of a build that is
+  not signed off.
