@@ -221,13 +221,19 @@ The results, with every pending row of ``signoff/pending`` as it stood:
    electrical   FAIL      slew over 0.32 ns at 866 pins at SS, 607 at TT, 628 at
                           FF (worst ``wire24442/A`` 0.645 ns); one pin 0.8 fF over
                           its capacitance limit
+   clocks       FAIL      port registers up to 93.6 ps from the mean at SS (53 of
+                          2,578 over 50 ps), 80.0 ps at TT (27), 78.3 ps at FF (9);
+                          clock pin slew 89.2 ps at TT at 4 of 18,173 pins
+                          (``scan_lockup_tile_28/CLK``); 4,411 s
    ===========  ========  ===========================================================
 
 Against run top-10, the last routed sign-off, setup went from -342.1 to
 -95.3 ps and hold at FF from -166.5 ps at 6,211 endpoints to -66.8 ps at
 3,018; IR drop from 3.624% to 2.107%; the router's last violation and the
 grid's cut-off bottom row are gone; equiv and rtl pass on a routed top for
-the first time.
+the first time; the port registers' worst distance from the mean went from
+147.0 to 93.6 ps at SS (475 to 53 registers over), and clock pin slew over
+60 ps from 1,354 pins to 4.
 
 The crossings miss is new. Since the chains start at the tiles' scan inputs
 (commit a4a5137), each ``scan_in`` port drives a tile's scan input straight,
