@@ -213,6 +213,10 @@ The results, with every pending row of ``signoff/pending`` as it stood:
                           inputs taken as asynchronous (below)
    parasitics   PASS      3 of 3 items
    corners      PASS      11 of 11 items
+   sdc          PASS      20 of 20 items
+   constrained  PASS      19 of 19 items
+   exceptions   PASS      3 of 3 items (the ``scan_in`` setup false path among
+                          them matches real paths)
    slack        FAIL      setup -95.3 ps at SS (``egr_ready`` to
                           ``clk_gate_clone_2770/ENA``, 162 of 48,402 endpoints),
                           egress output -2.8 ps (1); hold -91.5 ps at SS (208),
