@@ -52,3 +52,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after placement"
+
+# The scan inputs carry no data in func: scan_en is held low there by case analysis, and the bench
+# fails any functional run in which scan_en rises (tb/red_tb.sv). func.sdc cuts the setup paths from
+# scan_in[*] as the limits allow, which makes each port an asynchronous input to its tile's scan input.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["gen_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan_in[*] feeds only the first scan flop of a tile chain, whose data input selects it only while scan_en is high; scan_en is held low in func (case analysis, and an assertion in tb/red_tb.sv), so nothing crosses in func; shift times these paths as synchronous"
