@@ -374,6 +374,10 @@ in the spine and in the edge strips only. The distribution is built by
    would pay for in area, and the lead shrinks by about 40% at FF while the
    SRAMs' typical-only view does not. The lead costs the same on the setup of the write paths,
    which start at registers beside the macro, and the read paths gain it.
+   An SRAM's buffer taps only a net that a strong buffer drives, never a
+   region trim stage: in run top-35 three SRAM buffers on one BUFx4 trim
+   stage (32.4 fF, 112.6 ps of slew at SS) made region south_1 about 80 ps
+   late, and with it port 6's ingress registers.
 
 The insertion delay has a floor set by the tiles. An outer north tile's pin
 lies about 465 um of wire from the ``clk`` pin, with three spans that have
@@ -406,7 +410,10 @@ the pin before the delay line). The trunk and the spine tree take about
 At the tree step, before the hold repair, ``flow/red_top/port_balance.tcl``
 moves every register on a port path that lies more than 20 ps from its
 target at the slow corner onto a chain of delay buffers from its leaf, or,
-if it is late, from a net one or two buffers up its branch. A second balance
+if it is late, from a net one or two buffers up its branch, never a net
+that a BUFx4 drives (a trim stage or another chain). A clock gate copy
+whose registers are all port registers and late moves its own clock pin
+one buffer up, where its enable's setup slack allows it. A second balance
 before the global route made the spread worse (run top-31) and is off. The target is the mean arrival
 of ``clk``, from which the port budgets count, and the sign-off holds the
 registers on port paths within 50 ps of it at every corner (5% of the
@@ -509,7 +516,10 @@ budget and the 30 ps setup uncertainty.
    ============================================  =====  =======  ========  ====================================
 
 The egress registers sit about 195 um from the north edge, a route over two
-tile rows on M6 and M7 with repeaters only in the strips. The AXI4-Lite
+tile rows on M6 and M7 with repeaters only in the strips. ``egr_ready`` gets
+a BUFx16f at its pin in the north strip (``place_repair.tcl``): without it,
+the port's driver drove the wire over the tiles (29.4 fF, 195.6 ps of slew
+at SS in run top-35r) on the way to the egress clock gates' enables. The AXI4-Lite
 registers are as far from the south edge and have more than twice the time.
 
 The budgets hold only if the switch clocks its own registers at the time at

@@ -205,6 +205,13 @@ while {[llength $queue]} {
     if {[regexp {^clk_(trunk|spine_[12]|spine_delay|tile)_} [$inst getName]]} {
       continue
     }
+    # A region trim stage is a BUFx4 sized for one load. In run top-35 three SRAM buffers (BUFx24
+    # inputs) on region south_1's second trim stage gave it 32.4 fF and 112.6 ps of slew at SS, and
+    # the region's registers, port 6's ingress registers among them, came about 80 ps late: the
+    # worst hold misses of the routed top (-91.5 ps at SS). SRAMs tap only the stronger buffers.
+    if {[string match *_trim* [$inst getName]] || [string match BUFx4_* [[$inst getMaster] getName]]} {
+      continue
+    }
     set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
     lassign [[$inst findITerm Y] getAvgXY] found x y
     lappend taps [list $output $arrival $x $y]
@@ -333,11 +340,22 @@ foreach inst [$block getInsts] {
     error "cts_repair: [$inst getName] is not fed by a tile"
   }
   set tile_clock [[[$driver getInst] findITerm clk] getNet]
+  # The latch gets a BUFx4 of its own beside it, fed from the net ahead of the tile pin's buffer,
+  # so it is clocked one stage after that net like the tile's pin. On the pin's own net (run
+  # top-35r) the inner tiles' BUFx4 drove the wire to the latch as well, and four latch clock pins
+  # had up to 89.2 ps of slew at TT, over the 60 ps limit.
+  set pin_driver [$tile_clock getFirstOutput]
+  if {$pin_driver eq "NULL" || [[$pin_driver getInst] findITerm A] eq "NULL"} {
+    error "cts_repair: the clock of the tile before [$inst getName] has no buffer"
+  }
+  set feed [[[$pin_driver getInst] findITerm A] getNet]
+  lassign [$inst getLocation] x y
+  set latch_net [red_clock_buffer clk_[$inst getName] BUFx4_ASAP7_75t_L [red_um $x] [red_um $y] $feed]
   [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect $tile_clock
+  [$inst findITerm CLK] connect $latch_net
   incr moved
 }
-puts "cts_repair: $moved lock-up latches after the tiles on the tile tree"
+puts "cts_repair: $moved lock-up latches after the tiles on the tile tree, each on a buffer of its own"
 
 # scan chains taken leaf by leaf of the built tree
 source [file join [file dirname [info script]] ../scan/top_restitch.tcl]

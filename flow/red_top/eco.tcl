@@ -178,62 +178,10 @@ dict for {name net} $touched {
 }
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-# The router can stop in its pin access with DRT-1231 on a pin of an untouched net, whose wires
-# block the access that a new neighbour left (closing guide, asap7 ECOs). Such a net loses its
-# wires and gets new guides, and the route starts again, three times at most.
-proc eco_reroute_pins {pins} {
-  global block
-  set nets {}
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "eco: pin $pin of DRT-1231 not found"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  log_cmd global_route -end_incremental
-  return [llength $nets]
-}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [lmap {whole pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $output] {set pin}]
-  if {$attempt >= 3 || [llength $pins] == 0} {
-    error "eco: detailed route failed (attempt $attempt): $message"
-  }
-  puts "eco: detailed route stopped on [llength $pins] pins without access: [lsort -unique $pins]"
-  puts "eco: [eco_reroute_pins [lsort -unique $pins]] nets lose their wires, attempt [expr {$attempt + 1}]"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# after
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The routing runs in a session of its own (eco_route.tcl), which reads this database: the
+# router's memory (27 GB for the top at 12 threads) then does not come on top of the timer's and
+# the extracted parasitics'. The detailed route re-routes every net that has a route guide, and the
+# database keeps guides for every net, so the whole top is routed again from its guides: about the
+# time of the first route (the closing guide, asap7 ECOs, gives about 2 minutes for every 10,000
+# cells to any detailed route).
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

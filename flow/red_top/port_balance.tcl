@@ -25,6 +25,16 @@
 # egress registers behind the gate by 250 ps. Procedures only: the tree step (cts_repair.tcl) and
 # grt_layers.tcl call them.
 
+# A net that a port chain may hang on: not one that a BUFx4 drives (a region trim stage or another
+# chain), which is sized for one load. In run top-35 six chain heads on region north_1's trim
+# stages gave those BUFx4s up to 32 fF, and the region's registers came late with them.
+proc red_port_source_ok {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 1 }
+  set inst [$driver getInst]
+  return [expr {![string match *_trim* [$inst getName]] && ![string match BUFx4_* [[$inst getMaster] getName]]}]
+}
+
 # a flip-flop among a port's registers: clock gates (whose enable register is the port's) and
 # lock-up latches are left out, since moving a gate's clock moves every register behind it
 proc red_port_keep {found_name cell} {
@@ -129,6 +139,70 @@ proc red_port_chain_arrival {chain} {
   return [expr {$n ? $sum / $n : ""}]
 }
 
+# A gate copy whose registers are all port registers and lie late on average by more than the
+# window moves its clock pin one buffer up its branch, if its enable's setup slack pays for it. A
+# register behind a gate cannot go up its branch on its own (the walk stops at the gate), and in
+# run top-35r the egress output registers behind their own gate copies were up to 80 ps after
+# the mean at TT and 78 ps at FF, over the 50 ps window. Each gate copy holds at most 16 registers
+# of one region (cts_tree.tcl), so a move shifts only them.
+proc red_port_gate_moves {registers mean window} {
+  set block [ord::get_db_block]
+  set port_names [dict create]
+  foreach inst [dict values $registers] {
+    dict set port_names [$inst getName] 1
+  }
+  set moved 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set ck_net [[$inst findITerm CLK] getNet]
+    if {$gclk eq "NULL" || $ck_net eq "NULL"} { continue }
+    set names {}
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set name [[$iterm getInst] getName]
+      if {![dict exists $port_names $name]} {
+        set names {}
+        break
+      }
+      lappend names $name
+    }
+    if {![llength $names]} { continue }
+    set sum 0.0
+    set n 0
+    foreach name $names {
+      set arrival [red_port_arrival [sta::find_pin "$name/CLK"]]
+      if {$arrival eq ""} { continue }
+      set sum [expr {$sum + $arrival - [red_port_target $name $mean]}]
+      incr n
+    }
+    if {!$n || $sum / $n <= $window} { continue }
+    set driver [$ck_net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set dinst [$driver getInst]
+    if {![regexp {^BUF} [[$dinst getMaster] getName]]} { continue }
+    set up [[$dinst findITerm A] getNet]
+    if {$up eq "NULL" || ![red_port_source_ok $up]} { continue }
+    set gain [expr {[get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+                    - [get_property [sta::find_pin "[$dinst getName]/A"] arrival_max_rise]}]
+    # a move that would leave the registers further early than they are late now is not made
+    if {$gain >= 2.0 * $sum / $n} { continue }
+    if {[catch {get_property [sta::find_pin "[$inst getName]/ENA"] slack_max} ena_slack] ||
+        ![string is double -strict $ena_slack] || $ena_slack - $gain < 10.0} {
+      incr kept
+      continue
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $up
+    incr moved
+    puts [format "port_balance: gate %s (%d port registers, %.1f ps late) moved up, %.1f ps earlier, enable slack %.1f ps" \
+      [$inst getName] $n [expr {$sum / $n}] $gain $ena_slack]
+  }
+  puts "port_balance: $moved late gate copies moved up their branch, $kept kept for their enable's setup"
+  return $moved
+}
+
 # Moves each port register outside the window onto a chain of delay buffers, then corrects each
 # chain's length from the measured arrivals, in the given number of rounds.
 proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placement}} {
@@ -139,6 +213,10 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
   set registers [red_port_registers]
   puts [format "port_balance: %d port registers, mean arrival of clk %.1f ps (slow)" \
     [dict size $registers] $mean]
+  if {[red_port_gate_moves $registers $mean $window]} {
+    estimate_parasitics $parasitics
+    sta::worst_slack_cmd max
+  }
   set groups [dict create]
   set far 0
   dict for {name inst} $registers {
@@ -163,7 +241,7 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
       set dinst [$driver getInst]
       if {![regexp {^BUF} [[$dinst getMaster] getName]]} { break }
       set up [[$dinst findITerm A] getNet]
-      if {$up eq "NULL"} { break }
+      if {$up eq "NULL" || ![red_port_source_ok $up]} { break }
       set up_arrival [get_property [sta::find_pin "[$dinst getName]/A"] arrival_max_rise]
       if {![string is double -strict $up_arrival]} { break }
       set source $up
@@ -272,7 +350,7 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
         set driver [$source getFirstOutput]
         if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
           set up [[[$driver getInst] findITerm A] getNet]
-          if {$up ne "NULL"} {
+          if {$up ne "NULL" && [red_port_source_ok $up]} {
             set head [lindex $chain_buffers 0]
             [$head findITerm A] disconnect
             [$head findITerm A] connect $up

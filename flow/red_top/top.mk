@@ -78,8 +78,9 @@ red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(RED_TOP_ROOT)/flow/layout_image.py $< $(RED_TOP_WORK)/red_top_routed.png 1200
 
 # timing ECO on the routed database (eco.tcl), between the route and the finishing stage
-# The router's database is kept as the ECO's start, and the ECO writes 5_route.odb, which the
-# finishing stage reads. A route newer than the ECO's stamp starts the ECO again.
+# The router's database is kept as the ECO's start; eco.tcl repairs and writes 5_4_eco_grt.odb,
+# and eco_route.tcl routes it in a session of its own and writes 5_route.odb, which the finishing
+# stage reads. A route newer than the ECO's stamp starts the ECO again.
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
 
 .PHONY: red_top-eco
@@ -87,5 +88,6 @@ red_top-eco:
 	if [ ! -f $(RED_TOP_ECO_STAMP) ] || [ $(RED_TOP_RESULTS)/5_route.odb -nt $(RED_TOP_ECO_STAMP) ]; then \
 	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
 	  touch $(RED_TOP_ECO_STAMP); \
 	fi

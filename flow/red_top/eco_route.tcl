@@ -1,0 +1,73 @@
+# Detailed route of the timing ECO (make red_top-eco, after eco.tcl), in a session of its own.
+# It reads the ECO's database, whose changed nets have new guides from the incremental global
+# route, and writes 5_route.odb, which the finishing stage reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_grt.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Every signal net loses its wires and keeps its guides, so the router starts as on a fresh global
+# route. With the untouched nets' wires kept, the first pass on run top-35's ECO counted 866,377
+# violations at 20% (5,620 at that point of the first route) and grew to 30.6 GB; the closing guide
+# (asap7 ECOs) reports a whole re-route from the kept guides as clean, with slack within 7 ps.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco: $stripped nets lose their wires ahead of the detailed route"
+
+# routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+# The router can stop in its pin access with DRT-1231 on a pin of an untouched net, whose wires
+# block the access that a new neighbour left (closing guide, asap7 ECOs). Such a net loses its
+# wires and gets new guides, and the route starts again, three times at most.
+proc eco_reroute_pins {pins} {
+  global block
+  set nets {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: pin $pin of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  log_cmd global_route -end_incremental
+  return [llength $nets]
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [lmap {whole pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $output] {set pin}]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed (attempt $attempt): $message"
+  }
+  puts "eco: detailed route stopped on [llength $pins] pins without access: [lsort -unique $pins]"
+  puts "eco: [eco_reroute_pins [lsort -unique $pins]] nets lose their wires, attempt [expr {$attempt + 1}]"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
