@@ -145,7 +145,7 @@ proc red_port_chain_arrival {chain} {
 # run top-35r the egress output registers behind their own gate copies were up to 80 ps after
 # the mean at TT and 78 ps at FF, over the 50 ps window. Each gate copy holds at most 16 registers
 # of one region (cts_tree.tcl), so a move shifts only them.
-proc red_port_gate_moves {registers mean window} {
+proc red_port_gate_moves {registers mean window stage} {
   set block [ord::get_db_block]
   set port_names [dict create]
   foreach inst [dict values $registers] {
@@ -153,6 +153,7 @@ proc red_port_gate_moves {registers mean window} {
   }
   set moved 0
   set kept 0
+  set delayed 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
     set gclk [[$inst findITerm GCLK] getNet]
@@ -177,7 +178,27 @@ proc red_port_gate_moves {registers mean window} {
       set sum [expr {$sum + $arrival - [red_port_target $name $mean]}]
       incr n
     }
-    if {!$n || $sum / $n <= $window} { continue }
+    if {!$n} { continue }
+    # An early gate copy gets the delay stages ahead of its clock pin rather than each of its
+    # registers after it: the registers come to the same time, and the enable's setup check at
+    # the gate moves later with them. In run top-37's tree step the worst setup paths ran from
+    # egr_ready to such a gate (clk_gate_clone_2770, -93.8 ps), whose registers sat on delay
+    # chains behind it.
+    if {$sum / $n < -$window} {
+      set count [expr {max(1, int(round(-$sum / $n / $stage)))}]
+      lassign [$inst getLocation] x y
+      set feed $ck_net
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [red_port_buffer clk_gate_lead_[string map {\\ {} [ _ ] _ . _} [$inst getName]]_$i $feed $x $y] buffer feed
+      }
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $feed
+      incr delayed
+      puts [format "port_balance: gate %s (%d port registers, %.1f ps early) gets %d stages ahead of its clock pin" \
+        [$inst getName] $n [expr {-$sum / $n}] $count]
+      continue
+    }
+    if {$sum / $n <= $window} { continue }
     set driver [$ck_net getFirstOutput]
     if {$driver eq "NULL"} { continue }
     set dinst [$driver getInst]
@@ -199,8 +220,8 @@ proc red_port_gate_moves {registers mean window} {
     puts [format "port_balance: gate %s (%d port registers, %.1f ps late) moved up, %.1f ps earlier, enable slack %.1f ps" \
       [$inst getName] $n [expr {$sum / $n}] $gain $ena_slack]
   }
-  puts "port_balance: $moved late gate copies moved up their branch, $kept kept for their enable's setup"
-  return $moved
+  puts "port_balance: $moved late gate copies moved up their branch, $kept kept for their enable's setup, $delayed early ones delayed"
+  return [expr {$moved + $delayed}]
 }
 
 # Moves each port register outside the window onto a chain of delay buffers, then corrects each
@@ -213,7 +234,8 @@ proc red_port_balance {{window 20.0} {stage 25.0} {rounds 3} {parasitics -placem
   set registers [red_port_registers]
   puts [format "port_balance: %d port registers, mean arrival of clk %.1f ps (slow)" \
     [dict size $registers] $mean]
-  if {[red_port_gate_moves $registers $mean $window]} {
+  if {[red_port_gate_moves $registers $mean $window $stage]} {
+    detailed_placement
     estimate_parasitics $parasitics
     sta::worst_slack_cmd max
   }
