@@ -228,6 +228,20 @@ the egress ports' buffers stand there: left open, it drew 1,485 cells of the
 FIFO (run top-5), whose row clock gates then drove subtrees across two tile
 rows.
 
+The egress output registers (``egr_valid``, ``egr_data``, ``egr_side`` and
+``out_beat``, 151 flops) stand in a band of the rows between the north SRAM
+row and the north tiles, 80 um wide about the egress pins' column (x 128.5
+to 208.5 um, y 269.3 to 275.4 um), with the inverters and buffers of their
+output paths beside them (``flow/red_top/egress_band.tcl``, after global
+placement). The timing-driven placer had spread them over the whole spine
+and into the south strip, towards the FIFO rows that feed them, so that
+``egr_ready`` reached their clock gates' enables across the die and the
+gates could not be clocked earlier. In the band, the gate copies stand
+beside their registers and ``egr_ready``'s path is the wire over the north
+tiles: run top-39 met setup at placement (+10.3 ps, against -48.4 ps on
+the outputs without the band) and held every port register within 30 ps
+of the mean arrival at its tree step and global route (``runs/top-37.rst``).
+
 Wires across the spine
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -78,6 +78,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_enable_release.tcl
+# the egress output registers in a band below the egress pins after global placement
+# (egress_band.tcl; run top-39)
+export RED_EGRESS_BAND ?= 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

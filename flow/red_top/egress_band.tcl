@@ -16,6 +16,7 @@
 # attempt: GPL-0302 gave the region a target density of 0, then GPL-0304 (diverged).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# half the band's width about the pins' column, in um
 set half_width [expr {[info exists ::env(RED_EGRESS_BAND_HALF)] ? $::env(RED_EGRESS_BAND_HALF) : 40.0}]
 
 # the spine's north edge (the north tiles' lower edge) and the north SRAM row's upper edge

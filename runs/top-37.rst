@@ -1,0 +1,98 @@
+Run top-37: the tree fixes from run top-35r's paths, and the ECO stage routed
+============================================================================
+
+Run top-37 is run top-35's build (synthesis to global placement kept) from
+the detailed placement on, with the flow of commit a4b1eb8. Trials top-38
+and top-39 branch from it at the tree step and at global placement. Timing
+figures are the flow's (placement parasitics at the tree step, global-route
+parasitics at the global route) unless a line says otherwise; those that rest
+on the SRAMs' typical-only views are estimates.
+
+Causes read on run top-35r
+--------------------------
+
+A timing session on run top-35's routed database (its extracted
+parasitics, SS alone) read the worst paths:
+
+- Hold: the five worst misses (-91.5 to -82.8 ps) are port 6's ingress
+  registers, then -36 ps and less. Their region root
+  ``clk_region_south_1`` follows three BUFx4 trim stages, and the second
+  also fed three SRAM clock buffers (BUFx24 inputs): 32.4 fF, 112.6 ps of
+  slew, so that the stage and the next took 60 and 50 ps against about 25
+  each, and the region's registers were clocked about 100 ps after the
+  SDC's reference register. Region ``north_1``'s two trim stages each fed
+  three port chains that had moved up the branch.
+- Setup: ``egr_ready`` to the enables of the egress output registers' gate
+  copies (-95.3 ps). ``egr_ready`` had no buffer at its pin: the port's
+  driver drove 29.4 fF over the north tiles (75.5 ps at the port, 195.6 ps
+  of slew at the first buffer, in the spine 129 um from the pin). The gate
+  copies stood from x = 11 to 325 um, since the placer had spread the 150
+  egress output registers over the whole spine and into the south strip.
+- Clock pin slew: the lock-up latches after the tiles were on the inner
+  tiles' pin nets, whose BUFx4 also drove the wire to the latch.
+
+Changes (commit a4b1eb8)
+------------------------
+
+- SRAM clock buffers and port chains hang only on nets of strong buffers,
+  never on a trim stage or another chain (``cts_repair.tcl``,
+  ``port_balance.tcl``).
+- A gate copy whose registers are all port registers and late moves its
+  clock pin one buffer up its branch where its enable's setup slack pays for
+  it (``port_balance.tcl``).
+- Each lock-up latch after a tile gets a BUFx4 of its own beside it, fed from
+  the net ahead of the tile pin's buffer.
+- ``egr_ready`` gets a BUFx16f at its pin in the north strip
+  (``place_repair.tcl``).
+- The ECO stage routes in a session of its own (``eco_route.tcl``), from a
+  database in which every signal net has lost its wires and kept its guides.
+  With the untouched nets' wires kept, run top-35's ECO route stood at
+  866,377 violations at 20% of its first pass; stripped, the same route stood
+  at 5,681, as the first route had (5,620).
+
+Tree step and global route
+--------------------------
+
+.. table:: Tree step (placement parasitics, before hold repair) and global route
+
+   ====================================  ================  ================  ================  ================
+   figure                                top-35            top-37            trial top-38      trial top-39
+   ====================================  ================  ================  ================  ================
+   all registers, SS (spread)            n/a               560.8 to 696.9    560.8 to 696.9    561.0 to 670.8
+                                                           (136.1)           (136.1)           (109.8)
+   all registers, FF (spread)            n/a               352.0 to 453.8    352.0 to 453.8    352.1 to 434.0
+                                                           (101.8)           (101.8)           (81.8)
+   port registers about the mean, SS     -39.9 to +84.0    -28.6 to +66.3    -28.6 to +66.3    -25.8 to +25.4
+   beyond 30 ps, SS / FF                 233 / n/a         10 / 5            10 / 5            0 / 0
+   worst register clock pin slew         under 60 ps       57.1 ps           57.1 ps           53.0 ps
+   setup after the tree's repair         -100.0 ps         -87.0 ps          -69.0 ps          -17.4 ps
+   worst endpoint                        gate ENA          gate ENA          gate ENA          ``ing_credit``
+   global route: overflow                0                 0                 0                 see below
+   global route: setup / hold            -175.4 / -100.1   -136.5 / -44.2    -133.4 / -49.2    see below
+   global route: port registers          -50.7 to +92.4    -38.9 to +71.1    -38.9 to +78.8    see below
+   ====================================  ================  ================  ================  ================
+
+The SRAMs' lead over their registers became 1.3 to 120.8 ps (-26.4 to
+124.8 ps in run top-35). At the tree step no gate copy could move up: the
+twelve late ones, all behind the egress output registers, had no enable
+slack to pay for it.
+
+Trial top-38 (commit e6a245e) adds one change at the tree step: a gate copy
+whose registers are all port registers and early gets the delay stages ahead
+of its clock pin instead of behind it, so that its enable's check moves
+later with them. Eight gates got a stage; the setup at ``egr_ready``'s gates
+went from -87.0 to -69.0 ps at the tree step, and the global route changed
+little.
+
+Trial top-39 (``RED_EGRESS_BAND=1``, ``flow/red_top/egress_band.tcl``, on
+top of trial top-38) places the 151 egress output registers, after global
+placement, in six rows between the north SRAM row and the north tiles (x
+128.5 to 208.5 um, y 269.3 to 275.4 um, about the egress pins' column), with
+the inverters and buffers of their output paths beside them (356 cells).
+Its first attempt, a placement region for them, stopped the global placer
+(GPL-0302, then GPL-0304); its second moved the registers alone, and the
+cells of their output paths drew the outputs back (placement WNS -173.9 ps
+at ``egr_data[60]``). With the output paths moved along, the placement's
+setup repair ended at +10.3 ps (run top-37: -48.4 ps at ``egr_data[60]``),
+and at the tree step every port register lay within 30 ps of the mean at SS
+and FF, since the gate copies of the egress registers now stand in the band.
