@@ -96,3 +96,49 @@ at ``egr_data[60]``). With the output paths moved along, the placement's
 setup repair ended at +10.3 ps (run top-37: -48.4 ps at ``egr_data[60]``),
 and at the tree step every port register lay within 30 ps of the mean at SS
 and FF, since the gate copies of the egress registers now stand in the band.
+
+Detailed route of run top-37
+----------------------------
+
+From its global route (no overflow), the router reached no violation after
+its seventh pass in 1 h 10 min on 12 threads, at a peak of 27.6 GB (36,000
+violations after the first pass, 6,821 after the second, 0 after the
+seventh). The lock-up latches' own buffers, the SRAM taps and the port
+buffer of ``egr_ready`` routed without a violation of their own.
+
+Sign-off of run top-37r
+-----------------------
+
+Run top-37r is run top-37's route before the ECO stage, finished (fill,
+final report, GDS) in a copy of the build. ``signoff run`` ran its timing
+group and ``clocks`` on it, each with its own ``--out``, through a scratch
+configuration that names its database. Against run top-35r:
+
+.. table:: Sign-off of run top-37r (before the ECO stage) against run top-35r
+
+   ==========================  ==================================  ==================================
+   item                        top-35r                             top-37r
+   ==========================  ==================================  ==================================
+   setup, SS                   -95.3 ps, 162 endpoints             -113.3 ps, 250 endpoints
+                               (``egr_ready`` to a gate enable)    (``u_egress.read_ptr[0]`` to a
+                                                                   gate enable)
+   setup, TT                   n/a                                 -15.5 ps, 2 endpoints
+   hold, SS / TT / FF          -91.5 / -71.5 / -66.8 ps            -24.4 / -23.9 / -33.7 ps
+   hold endpoints at FF        3,018                               1,655
+   slew over 0.32 ns, SS       866 pins                            802 pins
+   capacitance                 1 pin                               1 pin (94.5 fF against 92.16)
+   port registers, SS          93.6 ps, 53 over 50 ps              90.1 ps, 9 over (egress only)
+   port registers, TT / FF     80.0 ps (27) / 78.3 ps (9)          84.1 ps (5) / 82.1 ps (5)
+   clock pin slew, TT          89.2 ps, 4 pins over 60 ps          45.4 ps, none over
+   sdc, constrained,           pass                                pass
+   exceptions, corners,
+   parasitics
+   ==========================  ==================================  ==================================
+
+The hold misses fell to a third at SS and TT and to a half at FF: the
+region whose trim stage the SRAM buffers had loaded now comes with the
+others. The clock pin slew item passes, with the lock-up latches on their
+own buffers. What is left in the port window is the egress output
+registers alone, late behind their gate copies, which trial top-39 answers
+by placement. The worst setup paths are still the egress gates' enables,
+now from ``read_ptr`` as well as ``egr_ready``.
