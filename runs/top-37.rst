@@ -101,9 +101,11 @@ Detailed route of run top-37
 ----------------------------
 
 From its global route (no overflow), the router reached no violation after
-its seventh pass in 1 h 10 min on 12 threads, at a peak of 27.6 GB (36,000
-violations after the first pass, 6,821 after the second, 0 after the
-seventh). The lock-up latches' own buffers, the SRAM taps and the port
+its eighth pass in 1 h 10 min on 12 threads, at a peak of 27.6 GB (35,852
+violations after the first pass, 6,821 after the second, 244 after the
+fourth, 9 after the sixth and seventh, 0 after the eighth). Run top-39's
+route went the same way (35,810, 7,084, 5,362, 308, 41, 21, 21, 0) in
+1 h 16 min on 11 threads beside the sign-off runs, at 26.7 GB. The lock-up latches' own buffers, the SRAM taps and the port
 buffer of ``egr_ready`` routed without a violation of their own.
 
 Sign-off of run top-37r
