@@ -144,3 +144,67 @@ own buffers. What is left in the port window is the egress output
 registers alone, late behind their gate copies, which trial top-39 answers
 by placement. The worst setup paths are still the egress gates' enables,
 now from ``read_ptr`` as well as ``egr_ready``.
+
+Run top-39 routed, and its sign-off before the ECO stage (run top-39r)
+---------------------------------------------------------------------
+
+Trial top-39's global route had no overflow (27.75% of the resources,
+1,686,790 um), so it was routed (see above) and finished (run top-39r).
+``signoff run`` ran every group but ``drc`` and ``gatesim`` on it, each with
+its own ``--out``:
+
+.. table:: Sign-off of run top-39r (before the ECO stage)
+
+   ==============================  ========  =====================================================
+   check                           result    figure
+   ==============================  ========  =====================================================
+   placement, macros, grid,        PASS      0 router violations, 1,510,292 um of wire, 78,564
+   routing                                   cells, taps within 12.42 um
+   lvs                             PASS      7 of 7 items
+   power, ir                       PASS      228.0 mW at TT (workload); drop 2.107% VSS, 2.035% VDD
+   equiv, rtl, structure,          PASS      crossings with the scan inputs listed as static in
+   crossings, size                           ``func``
+   corners, parasitics             PASS
+   slack                           open      setup -152.9 ps at SS (``u_reset.tile_rst_n[0]`` to
+                                             gate enables, 183 endpoints), met at TT and FF; hold
+                                             -14.9 ps at SS (30), -32.9 ps at TT (23), -48.6 ps at
+                                             FF (830)
+   electrical                      open      slew over 0.32 ns at 614 pins at SS, 387 at TT, 414
+                                             at FF (worst the gate copies' test enables,
+                                             ``clk_gate_clone_638/SE`` 0.462 ns); capacitance met
+   ==============================  ========  =====================================================
+
+``make targets-top`` on its database: feedthrough offsets 0, channels up to
+7.830 um with no cell, hold buffers 3.85% (6,970 cells), SLVT 1.8%.
+``make flat-timing`` (both netlists, slow and fast corners): clock arrival
+spread over all 58,356 registers 101.0 ps at SS and 104.8 ps at FF (limit
+100 ps; run top-35r: 193.6 and 128.1 ps), tile-to-spine hold +9.2 ps at SS
+and -19.1 ps at FF (65 of 240; run top-35r: -26.7 and -58.4 ps),
+spine-to-tile setup -5.8 ps at SS (one endpoint), tile-to-tile paths met.
+
+The worst setup path now starts at the reset stage of a tile row,
+``u_reset.tile_rst_n[0]``, whose output forces the clock gates' enables
+open while reset is low (``enable | reset``): 37 and 24 loads on its last
+buffers, 876 ps from the register to the gate copies' enables in region
+north_7.
+
+ECO stage on run top-39
+-----------------------
+
+The ECO stage's repairs on run top-39's route (the flow's two-corner
+session, the SDC read after the extraction) took 5 minutes::
+
+   eco: before, slow corner: worst setup slack -152.9, worst hold slack -45.5
+   eco: before, fast corner: worst setup slack 137.5, worst hold slack -146.1
+   [INFO RSZ-0034] Found 440 slew violations.
+   [INFO RSZ-0038] Inserted 83 buffers in 279 nets.
+   [INFO RSZ-0046] Found 2253 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 732 hold buffers.
+   eco: repaired, slow corner: worst setup slack 0.0, worst hold slack -20.8
+   eco: repaired, fast corner: worst setup slack 137.5, worst hold slack -94.5
+   eco: 2189 cells added, 188 resized or moved, 4781 nets to route again
+
+The fast corner's hold figures in this session include the ``clk`` to
+``axil_clk`` paths that the two-corner session times with the slow
+corner's divider latency, which sign-off, one corner at a time, does not
+(``eco.tcl``).
