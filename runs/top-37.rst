@@ -184,9 +184,9 @@ spine-to-tile setup -5.8 ps at SS (one endpoint), tile-to-tile paths met.
 
 The worst setup path now starts at the reset stage of a tile row,
 ``u_reset.tile_rst_n[0]``, whose output forces the clock gates' enables
-open while reset is low (``enable | reset``): 37 and 24 loads on its last
-buffers, 876 ps from the register to the gate copies' enables in region
-north_7.
+open while reset is low (``enable | reset``). On run top-39's global route
+(a timing session, SS alone) that path took 876 ps from the register to the
+gate copies' enables in region north_7, through buffers of 37 and 24 loads.
 
 ECO stage on run top-39
 -----------------------
