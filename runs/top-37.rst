@@ -172,6 +172,11 @@ its own ``--out``:
    electrical                      open      slew over 0.32 ns at 614 pins at SS, 387 at TT, 414
                                              at FF (worst the gate copies' test enables,
                                              ``clk_gate_clone_638/SE`` 0.462 ns); capacitance met
+   sdc, constrained, exceptions    PASS
+   clocks                          open      port registers within 45.9 ps of the mean at SS and
+                                             48.8 ps at TT (pass), 51.8 ps at FF (3 of 2,578 over
+                                             50 ps: port 15's ingress registers, early); clock pin
+                                             slew 57.8 ps at TT, none over 60 ps
    ==============================  ========  =====================================================
 
 ``make targets-top`` on its database: feedthrough offsets 0, channels up to
