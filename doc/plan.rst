@@ -419,6 +419,10 @@ the pin before the delay line). The trunk and the spine tree take about
             before and after the tile offset      (97)
    top-27   the structure above, on the new grid  561 to 705 ps    -40 to +65 ps  66.5 ps (120 at
             (placement of run top-23)             (144)                           gate pins)
+   top-37   no SRAM buffer or port chain on a     561 to 697 ps    -29 to +66 ps  57.1 ps
+            trim stage (placement of run top-35)  (136)
+   top-39   and the egress output registers in    561 to 671 ps    -26 to +25 ps  53.0 ps
+            their band                            (110)
    =======  ====================================  ===============  =============  ==============
 
 At the tree step, before the hold repair, ``flow/red_top/port_balance.tcl``
