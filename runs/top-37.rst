@@ -213,3 +213,9 @@ The fast corner's hold figures in this session include the ``clk`` to
 ``axil_clk`` paths that the two-corner session times with the slow
 corner's divider latency, which sign-off, one corner at a time, does not
 (``eco.tcl``).
+
+Its detailed route (``eco_route.tcl``, 10 threads, beside the sign-off runs
+of run top-39r) stripped the wires of 84,558 signal nets, kept their guides
+and reached no violation after its eighth pass (35,522, 6,493, 4,884, 274,
+24, 13, 13, 0), from 23:13 to 00:41 by the machine's clock, about 1 h 28
+min. The stage thus has a routed result, with no router violation.
