@@ -218,4 +218,18 @@ Its detailed route (``eco_route.tcl``, 10 threads, beside the sign-off runs
 of run top-39r) stripped the wires of 84,558 signal nets, kept their guides
 and reached no violation after its eighth pass (35,522, 6,493, 4,884, 274,
 24, 13, 13, 0), from 23:13 to 00:41 by the machine's clock, about 1 h 28
-min. The stage thus has a routed result, with no router violation.
+min. The router's count of violations does not cover nets it was not given:
+a sign-off run of the finished result (run top-39e: corners, parasitics,
+slack, electrical) failed ``parasitics``, with 2,189 of 89,339 loaded nets
+without parasitics, and the database shows those nets, which are the nets
+that the repairs created (2,189 cells added), without a wire and without a
+guide. ``eco.tcl`` calls ``global_route -start_incremental`` after the
+repairs, so the incremental global route gave guides only to the nets that
+existed before, whose pins it saw change. The slack and slew figures of run
+top-39e (setup -77.2 ps at SS, hold -26.7 ps at FF on 26 endpoints, slew at
+74 pins) leave those nets out and are not a sign-off result.
+``eco_route.tcl`` now stops with an error when a signal net of two or more
+pins has no guide; on this database it stops with "2189 signal nets have no
+route guide". The fix, for the next run of the stage, is to start the
+incremental global route ahead of the repairs, so that the nets they create
+are routed globally at its end.

@@ -20,6 +20,21 @@ foreach net [$block getNets] {
 }
 puts "eco: $stripped nets lose their wires ahead of the detailed route"
 
+# Every signal net with two or more pins needs a guide, or the router leaves it unrouted and
+# reports no violation. In run top-39's ECO stage the 2,189 nets that the repairs created had
+# none (the incremental global route in eco.tcl starts after the repairs), and sign-off's
+# parasitics check found them open.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] signal nets have no route guide, among them [lrange $unguided 0 4]"
+}
+
 # routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
