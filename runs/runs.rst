@@ -60,7 +60,7 @@ figures rest on the typical-only SRAM views and are estimates.
    top-35    red_top      routed, GDS               n/a       n/a        n/a       0         0      7 passes, 27.4 GB    ee0f505
    top-35    red_top      ECO (stopped)             -77.0     -2.2k      -89.3     n/a       n/a    whole top rerouted   a48c4f0
    top-35r   red_top      sign-off, no drc          -95.3     n/a        -66.8     0         0      4.03% hold buffers   ee0f505
-   top-35r   red_top      drc (sign-off)            n/a       n/a        n/a       n/a       0      271 of 1,353 windows ee0f505
+   top-35r   red_top      drc (sign-off)            n/a       n/a        n/a       n/a       0      271/1,353 windows    ee0f505
    top-37    red_top      CTS, global route         -87.0     -32.4k     -53.2     0         n/a    ports -28.6..+66.3   a4b1eb8
    top-37    red_top      routed, GDS               n/a       n/a        n/a       0         0      1 h 10 min, 27.6 GB  a4b1eb8
    top-38    red_top      CTS trial, global route   -69.0     -32.4k     n/a       0         n/a    early gates delayed  e6a245e

@@ -1,5 +1,5 @@
 Run top-37: the tree fixes from run top-35r's paths, and the ECO stage routed
-============================================================================
+=============================================================================
 
 Run top-37 is run top-35's build (synthesis to global placement kept) from
 the detailed placement on, with the flow of commit a4b1eb8. Trials top-38
@@ -146,7 +146,7 @@ by placement. The worst setup paths are still the egress gates' enables,
 now from ``read_ptr`` as well as ``egr_ready``.
 
 Run top-39 routed, and its sign-off before the ECO stage (run top-39r)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 Trial top-39's global route had no overflow (27.75% of the resources,
 1,686,790 um), so it was routed (see above) and finished (run top-39r).
