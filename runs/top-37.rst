@@ -230,6 +230,9 @@ top-39e (setup -77.2 ps at SS, hold -26.7 ps at FF on 26 endpoints, slew at
 74 pins) leave those nets out and are not a sign-off result.
 ``eco_route.tcl`` now stops with an error when a signal net of two or more
 pins has no guide; on this database it stops with "2189 signal nets have no
-route guide". The fix, for the next run of the stage, is to start the
-incremental global route ahead of the repairs, so that the nets they create
-are routed globally at its end.
+route guide". ``eco.tcl`` now starts the incremental global route ahead of the repairs.
+Run again on run top-39's route, the repairs gave the same figures (setup
+0.0 ps and hold -20.8 ps at SS, 2,189 cells added, 4,781 nets to route
+again), the incremental global route ended in 5 seconds, and every signal
+net of its database has a guide (the check above passes on it). Its
+detailed route has not been run.

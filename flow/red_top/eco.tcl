@@ -98,6 +98,10 @@ foreach net [$block getNets] {
 # nets after every buffer, and in a trial on run top-10's routed database the hold repair had not
 # ended its first pass after 20 minutes. The changed nets are routed once the repairs are done.
 remove_fillers
+# The incremental global route starts ahead of the repairs, so that the nets they create get
+# guides at its end. Started after them (run top-39's ECO stage), it gave guides only to the nets
+# that existed before, and the 2,189 new nets stayed unrouted.
+global_route -start_incremental
 rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} { return 0 }
 # Slew and capacitance first, on the extracted wires: on run top-35's global route an ingress delay
@@ -164,7 +168,6 @@ foreach net [$block getNets] {
 puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 
 # A reconnected pin marks its net for the incremental global route.
-global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
