@@ -7,3 +7,6 @@ source [file join [file dirname [info script]] north_strip_release.tcl]
 if {[info exists ::env(RED_EGRESS_BAND)] && $::env(RED_EGRESS_BAND)} {
   source [file join [file dirname [info script]] egress_band.tcl]
 }
+# Ingress registers that the global placer left in an edge strip go back beside their port
+# (ingress_strays.tcl).
+source [file join [file dirname [info script]] ingress_strays.tcl]
