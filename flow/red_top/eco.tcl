@@ -7,6 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set block [ord::get_db_block]
+# The fillers go before any parasitics are read: the ECO route's database has its fillers tied to
+# the supply nets, and their removal after the extraction left the estimator with invalid
+# parasitics, so that every repair stopped at once with EST-0104 (a trial on run top-39f).
+remove_fillers
 
 source [file join $::env(TOP_FLOW) layer_rc.tcl]
 
@@ -97,7 +101,13 @@ foreach net [$block getNets] {
 # its parasitics source, which it keeps up to date by running the global router over the changed
 # nets after every buffer, and in a trial on run top-10's routed database the hold repair had not
 # ended its first pass after 20 minutes. The changed nets are routed once the repairs are done.
-remove_fillers
+# The platform's excluded cells stay out of the repairs, and the LVT delay cells come in, as at
+# the tree step (cts_repair.tcl). The flow's loader sets no dont_use list, and on run top-39's
+# ECO stage without one the repairs chose *xp* cells: an ingress input buffer became
+# HB1xp67_ASAP7_75t_R, which drove its register's 19.4 fF with 452 ps of slew, and sign-off's worst
+# setup path at SS was that input (-90.8 ps at gen_port[5].u_edge.beat_data[65], run top-39f).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # The incremental global route starts ahead of the repairs, so that the nets they create get
 # guides at its end. Started after them (run top-39's ECO stage), it gave guides only to the nets
 # that existed before, and the 2,189 new nets stayed unrouted.
@@ -107,19 +117,64 @@ proc design_is_routed {args} { return 0 }
 # Slew and capacitance first, on the extracted wires: on run top-35's global route an ingress delay
 # cell drove 14.9 fF to its register with 356 ps of slew at SS, over the 320 ps limit, which the
 # placement estimates of the tree step's repair had not shown.
-if {[catch {log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+# The slew margin is 30%: every signal wire is routed again after the repairs (eco_route.tcl),
+# and on run top-39's ECO stage, repaired with a 10% margin, sign-off still found 74 pins over the
+# 0.32 ns limit at SS (run top-39e, worst 0.400 ns on a repair buffer's input and 0.382 ns on a gate
+# copy's test enable), against 614 before the stage.
+# No wire runs over RED_ECO_MAX_WIRE um without a buffer: the repair's own estimates of the nets it
+# creates put them on the placement's wire model, and a net that it had built on run top-39, a
+# BUFx24 (wire32575) to a scan enable's 87 gate copies over 88 by 33 um, came out of the route
+# with 0.608 ns of slew at SS (run top-39f, 285 pins over 0.32 ns). At the platform's signal wire
+# model (32 ohm and 0.17 fF per um) 160 um of wire alone takes about 230 ps. At 100 um the repair
+# found 3,351 long wires on run top-40's route and inserted 4,871 buffers, which took the hold
+# repair's budget; the resizer puts the delay-optimal spacing at 173 um (RSZ-0065).
+set slew_margin [expr {[info exists ::env(RED_ECO_SLEW_MARGIN)] ? $::env(RED_ECO_SLEW_MARGIN) : 30}]
+set max_wire [expr {[info exists ::env(RED_ECO_MAX_WIRE)] ? $::env(RED_ECO_MAX_WIRE) : 160}]
+if {[catch {log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire -verbose} message]} {
   puts "eco: slew repair stopped: $message"
+  lappend eco_stopped "slew repair: $message"
 }
-set hold_margin [expr {[info exists ::env(RED_ECO_HOLD_MARGIN)] ? $::env(RED_ECO_HOLD_MARGIN) : 5}]
-if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4 -verbose} message]} {
+# Hold is repaired to a 10 ps margin, and the ingress inputs to RED_ECO_INPUT_HOLD_MARGIN more:
+# their minimum input delay is made that much earlier for the hold repair alone and put back
+# before the setup repair. Sign-off measures the input delays from the register nearest the mean
+# clock arrival in its own extraction of each corner, this session from one extraction for both;
+# on run top-39's ECO stage, repaired with 5 ps and no input margin, 18 of sign-off's 26 hold
+# misses at FF were ingress inputs (ing_side[328] -26.7 ps, run top-39e), each with about 200 ps
+# of setup slack at SS; on its route the ingress inputs still missed by up to 31.3 ps at FF and
+# 30.0 ps at SS (ing_side[282], run top-39f). With a 40 ps input margin the repair met its buffer
+# cap on run top-40's route (6,451 endpoints to mend), and with 20 ps its hold buffers beside the
+# ingress registers filled the edge columns, so that legalization failed (DPL-0036) even with
+# every cell free; the input margin is therefore 0 unless set.
+set hold_margin [expr {[info exists ::env(RED_ECO_HOLD_MARGIN)] ? $::env(RED_ECO_HOLD_MARGIN) : 10}]
+set input_margin [expr {[info exists ::env(RED_ECO_INPUT_HOLD_MARGIN)] ? $::env(RED_ECO_INPUT_HOLD_MARGIN) : 0}]
+if {![info exists ingress_inputs] || ![info exists core_outside]} {
+  error "eco: the SDC no longer defines ingress_inputs and core_outside"
+}
+set_input_delay {*}$core_outside -min [expr {-$input_margin}] $ingress_inputs
+if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
+  # its buffer cap (RSZ-0060) ends the repair with what it has done; any other stop fails the stage
+  if {![string match *RSZ-0060* $message]} {
+    lappend eco_stopped "hold repair: $message"
+  }
 }
-if {[catch {log_cmd repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
+set_input_delay {*}$core_outside -min 0 $ingress_inputs
+# Setup is repaired to a 20 ps margin: after the route of every wire again, the paths that this
+# session had repaired to 0.0 ps came out at up to -82.5 ps at sign-off (the reset stage to the
+# gate copies' enables, run top-39f).
+set setup_margin [expr {[info exists ::env(RED_ECO_SETUP_MARGIN)] ? $::env(RED_ECO_SETUP_MARGIN) : 20}]
+if {[catch {log_cmd repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
   puts "eco: setup repair stopped: $message"
+  lappend eco_stopped "setup repair: $message"
 }
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 eco_report repaired
+# A repair that stopped leaves the database as it was, and its route would look like a result
+# (a trial on run top-39f ended with 0 cells added after three EST-0104 stops).
+if {[info exists eco_stopped]} {
+  error "eco: [llength $eco_stopped] repairs stopped: [join $eco_stopped {; }]"
+}
 
 # legalization
 # The cells that the repairs left alone are held while the new and resized ones are legalized. On
@@ -132,10 +187,21 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+# Where the held cells leave no free site for a new one (run top-40's ECO stage: 24 hold buffers
+# beside the ingress registers, DPL-0036), every cell may move, by at most 20 um across and 10 um up
+# or down; the route that follows draws every signal wire again (eco_route.tcl) in any case.
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalization with the routed cells held failed ($message); again with every cell free"
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set held {}
+  detailed_placement -max_displacement {20 10}
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
 # nets to route again
 # A net is routed again when a cell on it was added, moved or given another layout, and when its

@@ -1,0 +1,206 @@
+Run top-39f and run top-40: the ECO stage's route, sign-off on it, and stray port registers
+===========================================================================================
+
+Run top-39f is run top-39's route (``runs/top-37.rst``) after the ECO stage
+with the incremental global route ahead of the repairs (commit 54448b7),
+detailed-routed by ``eco_route.tcl`` and finished. Run top-40 is run top-39's
+build (synthesis to port placement kept) from global placement on, with the
+ingress stray step of commit b9ec553. Timing figures are sign-off's where a
+line says so, and otherwise the flow's; figures that rest on the SRAMs'
+typical-only views are estimates.
+
+ECO route of run top-39 (run top-39f)
+-------------------------------------
+
+The route read the repaired database (every signal net guided; the check in
+``eco_route.tcl`` passed), stripped the wires of 84,446 signal nets and
+reached no violation after its eighth pass (37,621, 6,644, 5,183, 241, 48,
+25, 25, 0) in 4,731 s on 12 threads, at a peak of 25.8 GB. The finishing
+stage took 6 minutes.
+
+Sign-off of run top-39f
+-----------------------
+
+``signoff run`` ran every group on it through a scratch configuration that
+names its database, each group with its own ``--out``:
+
+.. table:: Sign-off of run top-39f (after the ECO stage) against run top-39r (before it)
+
+   ==============================  ====================================  ====================================
+   check                           top-39r                               top-39f
+   ==============================  ====================================  ====================================
+   placement, macros, grid,        PASS                                  PASS (0 router violations, 0 opens
+   routing                                                               of 91,118 nets)
+   lvs                             PASS                                  PASS
+   power, ir                       PASS, 228.0 mW, 2.107% / 2.035%       PASS, 228.5 mW at TT (workload),
+                                                                         2.108% VSS / 2.035% VDD
+   equiv, rtl, structure,          PASS                                  PASS (55,359 cells)
+   crossings, size
+   corners, parasitics, sdc,       PASS                                  PASS (every loaded net has its
+   constrained, exceptions                                               parasitics)
+   slack, setup at SS              -152.9 ps, 183 endpoints              -90.8 ps, 268 endpoints (met at TT
+                                                                         and FF)
+   slack, hold SS / TT / FF        -14.9 (30) / -32.9 (23) /             -30.0 (7) / -30.7 (9) / -31.3 (16)
+                                   -48.6 ps (830)
+   electrical, slew over 0.32 ns   614 pins at SS, worst 0.462 ns        285 pins at SS, 227 at TT, 251 at
+                                                                         FF, worst 0.608 ns; capacitance met
+   clocks, port window             45.9 / 48.8 / 51.8 ps (SS/TT/FF)      46.7 / 49.5 / 52.4 ps, 3 registers
+                                                                         over at FF
+   clocks, clock pin slew at TT    57.8 ps                               58.3 ps
+   drc                             not run                               PASS on 271 of 1,353 windows, no
+                                                                         marker beyond the stock rules
+   ==============================  ====================================  ====================================
+
+``make targets-top`` on its database: feedthrough offsets 0, channels up to
+7.830 um with no cell, hold buffers 5.38% (9,075 cells, 722.8 um2 of
+13,424.8 um2), SLVT 1.8%.
+
+Causes read on run top-39f
+--------------------------
+
+From sign-off's own path reports of run top-39f:
+
+- Setup at SS, ingress inputs (171 of the 268 endpoints, worst -90.8 ps at
+  ``gen_port[5].u_edge.beat_data[65]`` from ``ing_data[705]``): the input's
+  delay cell had become ``HB1xp67_ASAP7_75t_R``, which drove its register's
+  19.4 fF with 452 ps of slew (216 ps of delay), behind a new
+  ``HB4xp67_ASAP7_75t_R`` hold cell. The ECO session had no dont_use list:
+  the flow's loader sets none, so the repairs could choose every ``*xp*``
+  cell that the platform bars. The final netlist has 10 ``HB1xp67`` cells,
+  against 2 before the stage.
+- Setup at SS, the reset stage ``u_reset.tile_rst_n[0]`` to the gate copies'
+  enables (80 endpoints, worst -82.5 ps), which the ECO session had repaired
+  to 0.0 ps: its last buffer drives 24 enables, 43.2 fF, with 148 ps of
+  delay, and 85 ps of wire follow to ``clk_gate_clone_2645``.
+- Hold at every corner, mostly ingress inputs (``ing_side[282]`` to
+  ``gen_port[13].u_edge.beat_side[9]``, -30.0 to -31.3 ps), with about
+  200 ps of setup slack at SS; the ECO session, with its 5 ps margin, had
+  them met.
+- Slew: the worst pins are on a scan enable net that the ECO's slew repair
+  built, a BUFx24 (``wire32575``) to 87 gate copies' test enables over 88 by
+  33 um, which the repair could judge only by its estimate, and the route
+  gave 0.608 ns at SS.
+- Port window at FF: the same three registers as on run top-39r (port 15's
+  ``beat_data[0]``, ``[1]`` and ``[3]``), see run top-40.
+
+``make flat-timing`` on run top-39f (both netlists): clock arrival spread
+over all 58,356 registers 101.7 ps at SS and 106.3 ps at FF (limit 100 ps),
+both from port 15's ``beat_data[1]`` (599.6 and 365.4 ps); without the three
+strays the earliest register at SS is a tile's, at 602.1 ps, 99.3 ps before
+the latest. Tile-to-spine hold -5.9 ps at FF (21 of 240; run top-39r: -19.1
+ps), +20.0 ps at SS; spine-to-tile setup -8.8 ps at SS (one endpoint);
+tile-to-tile paths met. Its hold over all endpoints at FF is -42.4 ps with
+937 failing endpoints, worst the same ingress inputs as sign-off's (sign-off:
+16 at FF); the other endpoints behind that count were not read.
+
+A session of the ECO stage on run top-39f's route (run top-39g, the stage's
+"before" figures) read setup -89.5 ps and hold -29.1 ps at SS, against
+sign-off's -90.8 and -30.0 ps: on a routed database the session's extraction
+agrees with sign-off within 1.3 ps. What the session misjudges is the nets
+that its repairs build or change, which it estimates, and which the route
+then draws anew.
+
+ECO stage changes (``eco.tcl``)
+-------------------------------
+
+- The repairs run with the platform's dont_use list and with the LVT delay
+  cells free, as at the tree step.
+- The fillers go before the extraction. On run top-39f's route, removed
+  after it as before, they left the estimator with invalid parasitics and
+  every repair stopped at once with EST-0104 (run top-39g); the stage wrote a
+  database with 0 cells added and did not fail. It now fails when a repair
+  stops, but for the hold repair's buffer cap (RSZ-0060).
+- Slew repair with a 30% margin (was 10%) and no wire over 160 um without a
+  buffer (``-max_wire_length``). At 100 um the repair found 3,351 long wires
+  on run top-40's route and inserted 4,871 buffers; the resizer puts the
+  delay-optimal spacing at 173 um (RSZ-0065).
+- Hold repair with a 10 ps margin (was 5) and a cap of 8% of the cells (was
+  4%). An extra margin for the ingress inputs (``RED_ECO_INPUT_HOLD_MARGIN``:
+  their minimum input delay made that much earlier for the hold repair alone)
+  is 0 unless set: with 40 ps the repair met its cap on run top-40's route
+  (6,451 endpoints to mend), and with 20 ps its hold buffers filled the edge
+  columns beside the ingress registers, so that legalization failed
+  (DPL-0036), held or free.
+- Setup repair with a 20 ps margin (was 0).
+- Legalization: where the routed cells, held, leave no site for a new one
+  (run top-40's ECO stage with the 20 ps input margin: 24 hold buffers beside
+  the ingress registers, DPL-0036), every cell may move by at most 20 um
+  across and 10 um up or down, since the route draws every signal wire again.
+
+Run top-40: stray ingress registers
+-----------------------------------
+
+On run top-39's global placement, port 15's ingress data registers
+``beat_data[0]``, ``[1]`` and ``[3]``, with their input buffers, lay at y 3.7
+to 4.6 um in the south strip, 125 um from their pins on the east edge (y
+129.1 to 129.4 um), while the port's other 125 stood at y 129 to 196 um.
+Every net of theirs (the input from the pin, the output's buffer to the
+port's logic at y 156 um) ends beside the spine; why the placer left them in
+the strip was not found. The tree fed them from the south
+strip's region (``clk_region_strip_south_3``), and they were the earliest
+clock pins of the whole array at sign-off of runs top-39r and top-39f (598.9
+ps at SS and 364.8 ps at FF in the flat timing of run top-39r, against 619.2
+and 396.2 ps for the port's next register): they alone set the port window
+at FF and the array's spread.
+
+``flow/red_top/ingress_strays.tcl``, sourced after global placement, moves
+every ingress register that lies in an edge strip, while its pin lies beside
+the spine, to the port's register nearest to that pin, with its input
+buffers and the inverters and buffers that its output alone drives; the
+detailed placement legalizes them. On run top-39's global placement and on
+run top-40's it moved 4 of 2,416 registers (the three above and
+``beat_data[8]`` at y 101.2 um) and 7 cells with them.
+
+.. table:: Run top-40 against run top-39: tree step (placement parasitics, before hold repair) and global route
+
+   ====================================  ==========================  ==========================
+   figure                                top-39                      top-40
+   ====================================  ==========================  ==========================
+   all registers, SS (spread)            561.0 to 670.8 (109.8)      561.1 to 671.0 (109.9)
+   all registers, FF (spread)            352.1 to 434.0 (81.8)       352.2 to 429.1 (76.9)
+   port registers about the mean, SS     -25.8 to +25.4              -28.2 to +25.8
+   port registers about the mean, FF     -29.2 to +14.8              -22.9 to +15.4
+   beyond 30 ps, SS / FF                 0 / 0                       0 / 0
+   worst register clock pin slew         53.0 ps                     48.0 ps
+   setup after the tree's repair         -17.4 ps                    -18.3 ps (``beat_valid``)
+   global route: overflow                0                           0
+   global route: setup / hold            -72.1 / n/a                 -62.5 / -138.9 ps
+   global route: port registers, SS      -28.4 to +29.3              -32.4 to +29.3 (3 beyond 30)
+   global route: wire                    1,686,790 um                1,695,342 um
+   ====================================  ==========================  ==========================
+
+The tree step's spread at SS comes from the tiles' earliest registers (561.1
+ps) and is the same in both; the strays' effect shows at sign-off, where the
+routed tiles' registers come later. The global route's hold figure is the
+flow's two-corner session's, with the ``axil_clk`` paths that sign-off does
+not see.
+
+Detailed route of run top-40
+----------------------------
+
+Its first start was ended by the memory guard at 02:46 (2 GB available with
+run top-39f's sign-off groups starting beside it); it was started again at
+03:00, once the short groups had ended.
+
+ECO stage of run top-40
+-----------------------
+
+The route (detailed-routed in 1 h 38 min on 10 threads beside the sign-off
+runs, at 26.6 GB, no violation after its eighth pass: 36,303, 6,938, 5,586,
+261, 44, 10, 10, 0) went into the ECO stage three times:
+
+.. table:: The ECO stage's attempts on run top-40's route (the flow's two-corner session)
+
+   =========================  ==================  ==================  ==================
+   figure                     attempt 1           attempt 2           attempt 3
+   =========================  ==================  ==================  ==================
+   wire limit, input margin   100 um, 40 ps       160 um, 20 ps       160 um, 0 ps
+   before: setup / hold, SS   -129.1 / -40.8 ps   -129.1 / -40.8 ps   -129.1 / -40.8 ps
+   slew repair                4,871 buffers       1,762 buffers       1,762 buffers
+   hold endpoints to mend     6,451               6,409               4,894
+   after: setup / hold, SS    -6.8 / -22.6 ps     -6.6 / -3.8 ps      -6.6 / -3.8 ps
+   end                        hold cap (RSZ-0060) DPL-0036            8,673 cells added,
+                                                                      17,240 nets
+   =========================  ==================  ==================  ==================
+
+The third attempt's database went to the ECO route.
