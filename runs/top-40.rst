@@ -90,8 +90,10 @@ strays the earliest register at SS is a tile's, at 602.1 ps, 99.3 ps before
 the latest. Tile-to-spine hold -5.9 ps at FF (21 of 240; run top-39r: -19.1
 ps), +20.0 ps at SS; spine-to-tile setup -8.8 ps at SS (one endpoint);
 tile-to-tile paths met. Its hold over all endpoints at FF is -42.4 ps with
-937 failing endpoints, worst the same ingress inputs as sign-off's (sign-off:
-16 at FF); the other endpoints behind that count were not read.
+937 failing endpoints; the 55 that its report lists are all ingress
+registers (``beat_data``, ``beat_side``, ``beat_valid``) on port inputs,
+worst the same as sign-off's (sign-off: 16 at FF); the rest of that count
+was not read.
 
 A session of the ECO stage on run top-39f's route (run top-39g, the stage's
 "before" figures) read setup -89.5 ps and hold -29.1 ps at SS, against
