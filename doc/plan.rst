@@ -242,6 +242,16 @@ tiles: run top-39 met setup at placement (+10.3 ps, against -48.4 ps on
 the outputs without the band) and held every port register within 30 ps
 of the mean arrival at its tree step and global route (``runs/top-37.rst``).
 
+The ingress registers stand beside their port in the spine. One that the
+global placer leaves in an edge strip while its pin lies beside the spine
+goes back, with its input buffers and the cells that its output alone
+drives, to the port's register nearest the pin
+(``flow/red_top/ingress_strays.tcl``, after global placement): in the strip
+it is clocked from the strip's region, and three such registers of port 15
+were the array's earliest clock pins at the sign-off of runs top-39r and
+top-39f, 52.4 ps before the port registers' mean at FF against the 50 ps
+window (``runs/top-40.rst``).
+
 Wires across the spine
 ~~~~~~~~~~~~~~~~~~~~~~
 

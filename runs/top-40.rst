@@ -201,8 +201,16 @@ runs, at 26.6 GB, no violation after its eighth pass: 36,303, 6,938, 5,586,
    slew repair                4,871 buffers       1,762 buffers       1,762 buffers
    hold endpoints to mend     6,451               6,409               4,894
    after: setup / hold, SS    -6.8 / -22.6 ps     -6.6 / -3.8 ps      -6.6 / -3.8 ps
-   end                        hold cap (RSZ-0060) DPL-0036            8,673 cells added,
-                                                                      17,240 nets
+   end                        hold cap (RSZ-0060) DPL-0036            8,673 cells added;
+                                                                      global route
+                                                                      unfinished
    =========================  ==================  ==================  ==================
 
-The third attempt's database went to the ECO route.
+The third attempt's repairs, legalization and report ended in 6 minutes, but
+its incremental global route (``global_route -end_incremental`` over the
+17,240 nets to route again) had not ended after 50 minutes, when the session
+stopped; on run top-39's ECO stage the same call over 4,781 nets took 5
+seconds. So run top-40 has no ECO route and no sign-off. Since the ECO route
+draws every signal wire again, a full global route of the repaired database
+(7 min 37 s in run top-40's own global route step) would give it the same
+guides; that has not been tried.
