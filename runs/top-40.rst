@@ -214,3 +214,51 @@ seconds. So run top-40 has no ECO route and no sign-off. Since the ECO route
 draws every signal wire again, a full global route of the repaired database
 (7 min 37 s in run top-40's own global route step) would give it the same
 guides; that has not been tried.
+
+ECO stage of run top-40, fourth attempt (global route of the whole top)
+------------------------------------------------------------------------
+
+``eco.tcl`` now strips every signal wire after the repairs and runs the
+global router over the whole top, with the layer adjustments and routing
+layers that the database keeps from the flow's step (M2 0.30, M3 0.25, M4
+and M5 0.15, M6 and M7 0.10; signals on M2 to M7), in place of the
+incremental global route. Its hold repair leaves out the ``clk`` to
+``axil_clk`` paths, which the two-corner session reads at the fast corner with
+the slow corner's latency up to the divider; they are put back before the
+setup repair, and sign-off times them.
+
+The session, on run top-40's route (12 threads, 06:08):
+
+.. table:: The fourth attempt's session (the flow's two-corner session)
+
+   ========================================  ==============================
+   figure                                    value
+   ========================================  ==============================
+   before: setup / hold, SS                  -129.1 / -40.8 ps
+   before: hold, fast corner                 -137.3 ps (with ``axil_clk``)
+   slew repair                               1,762 buffers, 596 resized
+   hold view, ``clk`` to ``axil_clk`` out    -55.2 ps SS, -53.2 ps fast
+   hold repair (10 ps margin)                4,862 endpoints, all mended
+                                             (worst +10.0 ps with margin)
+   setup repair (20 ps margin)               -129.1 to -6.6 ps, 40 buffers
+   after: setup / hold, SS                   -6.6 / -3.8 ps
+   after: hold, fast corner                  -160.5 ps (with ``axil_clk``)
+   cells added                               8,371 (6,574 ``BUFx2_ASAP7_75t_R``)
+   legalization                              routed cells held, at most
+                                             69.9 um of displacement
+   ========================================  ==============================
+
+The repair's own count (RSZ-0032, 579 hold buffers) is far below the cells
+that the stage added; the count by master above is the database's. The third
+attempt's 8,673 cells added came from the same repairs.
+
+The global route took 86 minutes for 30 extra iterations (the flow's own, 10
+iterations in 7 min 36 s) and ended with GRT-0116: 114 overflow (M4 40, M6
+38, M5 14, M7 13, M3 7, M2 2) and 2,025,138 um of wire, against 1,695,342 um
+at the flow's global route. The overflow lies in the two 10.7 um gaps between
+the data SRAMs of ports 6 and 7 (x 119.8 to 130.5 um, y 120 to 160 um) and of
+ports 2 and 3 (y 220 to 250 um), on whose sides port 7's and port 3's SRAM
+pins face: the sources listed are SRAM write data and the hold buffers'
+nets. ``RED_ECO_ALLOW_CONGESTION=1`` lets the stage go on with such overflow,
+for the detailed router to resolve; a copy of the session with it set (run
+top-40b, 06:44, the same repairs) was started before the first one ended.

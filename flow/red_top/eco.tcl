@@ -108,10 +108,6 @@ foreach net [$block getNets] {
 # setup path at SS was that input (-90.8 ps at gen_port[5].u_edge.beat_data[65], run top-39f).
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-# The incremental global route starts ahead of the repairs, so that the nets they create get
-# guides at its end. Started after them (run top-39's ECO stage), it gave guides only to the nets
-# that existed before, and the 2,189 new nets stayed unrouted.
-global_route -start_incremental
 rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} { return 0 }
 # Slew and capacitance first, on the extracted wires: on run top-35's global route an ingress delay
@@ -151,6 +147,16 @@ if {![info exists ingress_inputs] || ![info exists core_outside]} {
   error "eco: the SDC no longer defines ingress_inputs and core_outside"
 }
 set_input_delay {*}$core_outside -min [expr {-$input_margin}] $ingress_inputs
+# With both corners loaded, the fast corner takes the slow corner's latency up to the divider of
+# axil_clk (closing guide, every kit), so that every clk to axil_clk path reads as a hold miss at
+# the fast corner that sign-off, one corner a run, does not report. On run top-40's route the
+# session read -137.3 ps of hold at the fast corner, the repair's worst endpoints were
+# u_regs.s_axil_rdata[*] (clk to axil_clk), and it gave up after 247 buffers with -63.1 ps left at
+# the fast corner, where run top-39f's sign-off had no clk to axil_clk miss at FF. Those paths are
+# therefore left out of this hold repair only, and put back before the setup repair; sign-off
+# times them at every corner.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
+eco_report "hold repair view, clk to axil_clk left out"
 if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
   # its buffer cap (RSZ-0060) ends the repair with what it has done; any other stop fails the stage
@@ -159,6 +165,7 @@ if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_pe
   }
 }
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 # Setup is repaired to a 20 ps margin: after the route of every wire again, the paths that this
 # session had repaired to 0.0 ps came out at up to -82.5 ps at sign-off (the reset stage to the
 # gate copies' enables, run top-39f).
@@ -203,9 +210,10 @@ foreach inst $held {
 }
 check_placement
 
-# nets to route again
-# A net is routed again when a cell on it was added, moved or given another layout, and when its
-# pins changed, which also catches the setup repair's pin swaps.
+# the stage's reach
+# A net counts as changed when a cell on it was added, moved or given another layout, and when its
+# pins changed, which also catches the setup repair's pin swaps. The count is a record only: every
+# net is routed again below.
 set touched [dict create]
 set added 0
 set changed 0
@@ -231,26 +239,57 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets changed"
 
-# A reconnected pin marks its net for the incremental global route.
-dict for {name net} $touched {
+# The cells that the stage added, by master
+set added_masters [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict incr added_masters [[$inst getMaster] getName]
+  }
+}
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] {
+  puts [format "eco: added %6d %s" $count $master]
+}
+
+# global route
+# Every signal net loses its wires and the whole top is routed globally again, as in the flow's
+# own step, with the layer settings that the database keeps from it. The detailed route that
+# follows (eco_route.tcl) draws every signal wire again from these guides in any case. The
+# incremental global route over the changed nets took 5 s for 4,781 nets on run top-39, and had
+# not ended after about 50 minutes for 17,240 nets on run top-40; the flow's whole global route
+# of run top-40 took 457 s.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+    incr stripped
   }
 }
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set tech [ord::get_db_tech]
+set adjustments {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getLayerAdjustment] > 0} {
+    lappend adjustments "[$layer getName] [format %.2f [$layer getLayerAdjustment]]"
+  }
+}
+if {[llength $adjustments] == 0} {
+  error "eco: the database keeps no global-route layer adjustment"
+}
+puts "eco: $stripped nets lose their wires; layer adjustments [join $adjustments {, }];\
+  signal layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
+  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {-congestion_iterations 30 -verbose}}]
+# With RED_ECO_ALLOW_CONGESTION at 1 the route goes on with what overflow the global router leaves,
+# for the detailed router to resolve; its violation count then decides.
+if {[info exists ::env(RED_ECO_ALLOW_CONGESTION)] && $::env(RED_ECO_ALLOW_CONGESTION)} {
+  lappend grt_args -allow_congestion
+}
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
 
 # The routing runs in a session of its own (eco_route.tcl), which reads this database: the
 # router's memory (27 GB for the top at 12 threads) then does not come on top of the timer's and
-# the extracted parasitics'. The detailed route re-routes every net that has a route guide, and the
-# database keeps guides for every net, so the whole top is routed again from its guides: about the
-# time of the first route (the closing guide, asap7 ECOs, gives about 2 minutes for every 10,000
-# cells to any detailed route).
+# the extracted parasitics'.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

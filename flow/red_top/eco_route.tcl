@@ -1,14 +1,15 @@
 # Detailed route of the timing ECO (make red_top-eco, after eco.tcl), in a session of its own.
-# It reads the ECO's database, whose changed nets have new guides from the incremental global
-# route, and writes 5_route.odb, which the finishing stage reads.
+# It reads the ECO's database, whose nets have new guides from a whole global route (eco.tcl),
+# and writes 5_route.odb, which the finishing stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Every signal net loses its wires and keeps its guides, so the router starts as on a fresh global
-# route. With the untouched nets' wires kept, the first pass on run top-35's ECO counted 866,377
-# violations at 20% (5,620 at that point of the first route) and grew to 30.6 GB; the closing guide
-# (asap7 ECOs) reports a whole re-route from the kept guides as clean, with slack within 7 ps.
+# Every signal net is drawn again from its guides, as on a fresh global route: eco.tcl strips the
+# wires ahead of its global route, and any wire left goes here. With the untouched nets' wires
+# kept, the first pass on run top-35's ECO counted 866,377 violations at 20% (5,620 at that point
+# of the first route) and grew to 30.6 GB; the closing guide (asap7 ECOs) reports a whole re-route
+# from the kept guides as clean, with slack within 7 ps.
 set stripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
@@ -22,8 +23,8 @@ puts "eco: $stripped nets lose their wires ahead of the detailed route"
 
 # Every signal net with two or more pins needs a guide, or the router leaves it unrouted and
 # reports no violation. In run top-39's ECO stage the 2,189 nets that the repairs created had
-# none (the incremental global route in eco.tcl starts after the repairs), and sign-off's
-# parasitics check found them open.
+# none (its incremental global route started after the repairs), and sign-off's parasitics check
+# found them open.
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
