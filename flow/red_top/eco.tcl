@@ -157,12 +157,42 @@ set_input_delay {*}$core_outside -min [expr {-$input_margin}] $ingress_inputs
 # times them at every corner.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 eco_report "hold repair view, clk to axil_clk left out"
-if {[catch {log_cmd repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
-  # its buffer cap (RSZ-0060) ends the repair with what it has done; any other stop fails the stage
-  if {![string match *RSZ-0060* $message]} {
-    lappend eco_stopped "hold repair: $message"
+# With RED_ECO_SRAM_HOLD_MARGIN set, the SRAMs' inputs are repaired in a second pass to that
+# margin instead. Their hold buffers stand in the gaps on the SRAMs' pin sides: on run top-40's
+# fourth attempt, at a 10 ps margin for all, the hold cells in the 10.7 um gap beside port 7's
+# data SRAM pins went from under 250 to 639 in one 20 um bin, and the global route left 114
+# overflow there and beside port 3's.
+set sram_inputs {}
+if {[info exists ::env(RED_ECO_SRAM_HOLD_MARGIN)]} {
+  foreach inst [$block getInsts] {
+    if {![string match fakeram7_* [[$inst getMaster] getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend sram_inputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
   }
+  if {[llength $sram_inputs] == 0} {
+    error "eco: no SRAM input pin found"
+  }
+  puts "eco: [llength $sram_inputs] SRAM input pins repaired apart, to $::env(RED_ECO_SRAM_HOLD_MARGIN) ps"
+  set_false_path -hold -to $sram_inputs
+}
+proc eco_hold_repair {margin} {
+  global eco_stopped
+  if {[catch {log_cmd repair_timing -hold -hold_margin $margin -max_buffer_percent 8 -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
+    # its buffer cap (RSZ-0060) ends the repair with what it has done; any other stop fails the stage
+    if {![string match *RSZ-0060* $message]} {
+      lappend eco_stopped "hold repair: $message"
+    }
+  }
+}
+eco_hold_repair $hold_margin
+if {[llength $sram_inputs]} {
+  unset_path_exceptions -hold -to $sram_inputs
+  eco_report "hold repair view, SRAM inputs back"
+  eco_hold_repair $::env(RED_ECO_SRAM_HOLD_MARGIN)
 }
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axil_clk]
