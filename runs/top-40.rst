@@ -262,3 +262,32 @@ pins face: the sources listed are SRAM write data and the hold buffers'
 nets. ``RED_ECO_ALLOW_CONGESTION=1`` lets the stage go on with such overflow,
 for the detailed router to resolve; a copy of the session with it set (run
 top-40b, 06:44, the same repairs) was started before the first one ended.
+
+Run top-40b, the same session with ``RED_ECO_ALLOW_CONGESTION=1``, ended
+identically (114 overflow, 2,025,138 um) at 08:14, and its detailed route
+(12 threads) counted 55,720 violations after its first pass (36,303 in run
+top-40's own route) and about 22,000 at 80% of its second. It was stopped at
+09:17, once run top-40c's global route had ended with no overflow.
+
+Run top-40c: SRAM inputs repaired apart
+----------------------------------------
+
+The same session, with the SRAMs' 4,688 input pins left out of the first hold
+repair (10 ps margin, 3,503 endpoints) and repaired in a second pass to 5 ps
+(1,155 endpoints); ``eco.tcl`` now does so by default
+(``RED_ECO_SRAM_HOLD_MARGIN``, 5 ps). The session (2 threads, 08:39 to 09:03):
+
+.. table:: Runs top-40b and top-40c, ECO sessions on run top-40's route
+
+   ==============================  ===========================  ===========================
+   figure                          top-40b (10 ps everywhere)   top-40c (SRAM inputs 5 ps)
+   ==============================  ===========================  ===========================
+   hold view, SRAM inputs back     n/a                          +10.2 ps SS, -25.5 ps fast
+   cells added                     8,371 (6,574 ``BUFx2_R``)    7,671 (5,874 ``BUFx2_R``)
+   after: setup / hold, SS         -6.6 / -3.8 ps               -6.6 / -3.8 ps
+   global route                    30 extra iterations, 83 min  14 extra iterations, 15 min
+   overflow                        114                          0
+   wire                            2,025,138 um                 1,815,971 um
+   ==============================  ===========================  ===========================
+
+Its detailed route started at 09:17 on 14 threads.

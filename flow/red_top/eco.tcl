@@ -157,27 +157,29 @@ set_input_delay {*}$core_outside -min [expr {-$input_margin}] $ingress_inputs
 # times them at every corner.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 eco_report "hold repair view, clk to axil_clk left out"
-# With RED_ECO_SRAM_HOLD_MARGIN set, the SRAMs' inputs are repaired in a second pass to that
-# margin instead. Their hold buffers stand in the gaps on the SRAMs' pin sides: on run top-40's
-# fourth attempt, at a 10 ps margin for all, the hold cells in the 10.7 um gap beside port 7's
-# data SRAM pins went from under 250 to 639 in one 20 um bin, and the global route left 114
-# overflow there and beside port 3's.
+# The SRAMs' inputs are repaired in a second pass, to RED_ECO_SRAM_HOLD_MARGIN (5 ps unless set).
+# Their hold buffers stand in the gaps on the SRAMs' pin sides: on run top-40's fourth attempt, at a
+# 10 ps margin for all, the hold cells in the 10.7 um gap beside port 7's data SRAM pins went from
+# under 250 to 639 in one 20 um bin, and the global route left 114 overflow there and beside
+# port 3's after 30 extra iterations (83 min, 2,025,138 um). With the SRAM inputs at 5 ps
+# (run top-40c) it ended with no overflow after 14 (15 min, 1,815,971 um). Run top-39's ECO had
+# repaired every endpoint to 5 ps, and no hold miss that run top-39f's sign-off reported was at an
+# SRAM input.
+set sram_margin [expr {[info exists ::env(RED_ECO_SRAM_HOLD_MARGIN)] ? $::env(RED_ECO_SRAM_HOLD_MARGIN) : 5}]
 set sram_inputs {}
-if {[info exists ::env(RED_ECO_SRAM_HOLD_MARGIN)]} {
-  foreach inst [$block getInsts] {
-    if {![string match fakeram7_* [[$inst getMaster] getName]]} { continue }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-        lappend sram_inputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
+foreach inst [$block getInsts] {
+  if {![string match fakeram7_* [[$inst getMaster] getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend sram_inputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {[llength $sram_inputs] == 0} {
-    error "eco: no SRAM input pin found"
-  }
-  puts "eco: [llength $sram_inputs] SRAM input pins repaired apart, to $::env(RED_ECO_SRAM_HOLD_MARGIN) ps"
-  set_false_path -hold -to $sram_inputs
 }
+if {[llength $sram_inputs] == 0} {
+  error "eco: no SRAM input pin found"
+}
+puts "eco: [llength $sram_inputs] SRAM input pins repaired apart, to $sram_margin ps"
+set_false_path -hold -to $sram_inputs
 proc eco_hold_repair {margin} {
   global eco_stopped
   if {[catch {log_cmd repair_timing -hold -hold_margin $margin -max_buffer_percent 8 -verbose} message]} {
@@ -189,11 +191,9 @@ proc eco_hold_repair {margin} {
   }
 }
 eco_hold_repair $hold_margin
-if {[llength $sram_inputs]} {
-  unset_path_exceptions -hold -to $sram_inputs
-  eco_report "hold repair view, SRAM inputs back"
-  eco_hold_repair $::env(RED_ECO_SRAM_HOLD_MARGIN)
-}
+unset_path_exceptions -hold -to $sram_inputs
+eco_report "hold repair view, SRAM inputs back"
+eco_hold_repair $sram_margin
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 # Setup is repaired to a 20 ps margin: after the route of every wire again, the paths that this
