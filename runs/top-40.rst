@@ -291,3 +291,14 @@ repair (10 ps margin, 3,503 endpoints) and repaired in a second pass to 5 ps
    ==============================  ===========================  ===========================
 
 Its detailed route started at 09:17 on 14 threads.
+
+Its detailed route (14 threads, 09:17 to 10:54, 27.0 GB at most) ended
+with no violation after 15 passes (42,963, 9,602, 8,208, 610, 291, 206, 99,
+70, 56, 52, 15, 8, 3, 3, 0), in 5,830 s.
+
+The finishing stage was first started in run top-40c's own folder, which
+held copies of the stage databases but not the placement's intermediate
+ones; the flow's make then ran synthesis, floorplan and placement again
+(stopped at 11:00, in global placement; the synthesized netlist came out
+identical). The routed database was then finished in run top-40's folder,
+whose stage databases are whole, as run top-40f.
