@@ -302,3 +302,72 @@ ones; the flow's make then ran synthesis, floorplan and placement again
 (stopped at 11:00, in global placement; the synthesized netlist came out
 identical). The routed database was then finished in run top-40's folder,
 whose stage databases are whole, as run top-40f.
+
+Run top-40f: sign-off
+---------------------
+
+Run top-40c's ECO route, finished in run top-40's folder (11:08), signed off
+in groups (``build/scratch_cfg/red_top_40f.toml``, each group with its own
+``--out``), every group this time, ``gatesim`` too:
+
+.. table:: Sign-off of run top-40f against run top-39f
+
+   ===============  ==================================  ==================================
+   check            top-39f                             top-40f
+   ===============  ==================================  ==================================
+   lvs              pass                                pass (7 of 7)
+   equiv, rtl,      pass                                pass
+   structure,
+   crossings, size
+   gatesim          not run                             pass (24 of 24)
+   placement,       pass                                pass
+   macros, grid,
+   routing
+   power            228.5 mW                            pass, 232.3 mW at TT (workload)
+   ir               2.108% VSS, 2.035% VDD              pass, 2.116% VSS at port 1's
+                                                        sideband SRAM, 2.039% VDD
+   corners,         pass                                pass
+   parasitics
+   slack: setup SS  -90.8 ps, 268 endpoints             -68.8 ps, 152 endpoints
+                                                        (``u_egress.read_ptr[0]`` to
+                                                        ``egr_data[101]``)
+   slack: hold      -30.0 SS, -30.7 TT, -31.3 FF ps     met at SS; -21.5 ps at TT (17),
+                    (7, 9, 16 endpoints)                -40.3 ps at FF (348), port 2's
+                                                        ``u_edge.beat_data`` to
+                                                        ``u_buf.staged_data``
+   electrical       slew at 285 pins SS, worst 0.608    slew at 371 pins SS (220 TT, 247
+                    ns                                  FF), worst ``_67681_/A`` 0.662 ns;
+                                                        many on gate copies' SE pins
+   ===============  ==================================  ==================================
+
+Project checks on run top-40f: hold buffers 7.27% of the cell area (13,954
+cells; limit 10%), SLVT 1.8%, feedthrough pairs at 0 offset, channels up to
+7.830 um with no cell; the scan shift simulation of all 32 chains (18,173
+cells) passes. Flat timing (``make flat-timing``, ``build/flat40f``): at SS
+setup -68.8 ps (150 endpoints), hold -4.8 ps (2), register clock spread 133.0
+ps (593.6 to 726.6 ps; tiles 91.7 ps, spine 122.7 ps, latest
+``gen_port[2].u_buf.held_data[100]``); at FF hold -40.3 ps and tile to spine
+hold -4.0 ps, spread 124.9 ps. Tile to tile setup and hold are met at both
+corners.
+
+The causes, read on sign-off's paths:
+
+- The FF hold misses sit behind port 2's gate copies on the far side of its
+  data SRAM. ``clk_gate_clone_2191`` stands at x = 122 um in the gap east of
+  the SRAM and its leaf buffer ``clkbuf_4_13__f_clk_gates_north_2_net`` at x =
+  85 um west of it; from that buffer's output to the gate's ``GCLK`` the path
+  takes 104 ps at FF, where a gate with 6.8 fF of load takes about 20. The ECO
+  stage stripped and routed again the clock nets too, beside the gaps whose
+  hold buffers its repairs had crowded; the clock arrivals that its session
+  repaired against no longer hold. The latest register of the flat spread is
+  of the same port.
+- The setup misses are spine paths that the session had repaired to -6.6 ps
+  on the first route's wires; the route of every wire again moves them by up
+  to about 60 ps.
+- The slew misses are on high-fanout nets that the repairs built (scan
+  enables of the gate copies, up to 0.51 ns) and on logic inputs up to 0.66
+  ns.
+
+Since the stage routes every wire again, the repairs that its session makes
+on the old wires can only estimate the result; the clock nets, above all,
+should keep their routes.
