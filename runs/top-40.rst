@@ -371,3 +371,8 @@ The causes, read on sign-off's paths:
 Since the stage routes every wire again, the repairs that its session makes
 on the old wires can only estimate the result; the clock nets, above all,
 should keep their routes.
+
+Idle power ratio on run top-40f (``make power-ratio`` on its netlist and
+parasitics, ``build/power40f``): idle 32.193 mW against 254.697 mW of
+standard-cell power at full load, 12.64% (limit 14%), every pin annotated
+from the bench's activity.
