@@ -376,3 +376,13 @@ Idle power ratio on run top-40f (``make power-ratio`` on its netlist and
 parasitics, ``build/power40f``): idle 32.193 mW against 254.697 mW of
 standard-cell power at full load, 12.64% (limit 14%), every pin annotated
 from the bench's activity.
+
+Trial top-40d: clock wires kept
+-------------------------------
+
+The same ECO session as run top-40c with ``RED_ECO_KEEP_CLOCK_WIRES=1``:
+the 4,113 clock nets that the stage did not touch keep the first route's
+detailed wires, and every other signal net is stripped before the whole
+global route. The global route (1,280 s) ended with no overflow and
+1,752,136 um of wire (1,815,971 um in run top-40c). Its detailed route started
+at 12:21 on 12 threads.

@@ -289,9 +289,18 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_mas
 # incremental global route over the changed nets took 5 s for 4,781 nets on run top-39, and had
 # not ended after about 50 minutes for 17,240 nets on run top-40; the flow's whole global route
 # of run top-40 took 457 s.
+# With RED_ECO_KEEP_CLOCK_WIRES at 1 the clock nets that the stage did not touch keep their
+# detailed wires (a trial): on run top-40f the clock net to port 2's gate copies, drawn again,
+# took 104 ps at FF from its leaf buffer to a gate's output, and hold missed by 40.3 ps behind it.
+set keep_clock [expr {[info exists ::env(RED_ECO_KEEP_CLOCK_WIRES)] && $::env(RED_ECO_KEEP_CLOCK_WIRES)}]
+set kept 0
 set stripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
+  if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr kept
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -308,6 +317,7 @@ foreach layer [$tech getLayers] {
 if {[llength $adjustments] == 0} {
   error "eco: the database keeps no global-route layer adjustment"
 }
+puts "eco: $kept clock nets keep their wires"
 puts "eco: $stripped nets lose their wires; layer adjustments [join $adjustments {, }];\
   signal layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
   [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"

@@ -10,9 +10,12 @@ set block [ord::get_db_block]
 # kept, the first pass on run top-35's ECO counted 866,377 violations at 20% (5,620 at that point
 # of the first route) and grew to 30.6 GB; the closing guide (asap7 ECOs) reports a whole re-route
 # from the kept guides as clean, with slack within 7 ps.
+# Clock nets keep what wires eco.tcl left them with RED_ECO_KEEP_CLOCK_WIRES at 1 (a trial).
+set keep_clock [expr {[info exists ::env(RED_ECO_KEEP_CLOCK_WIRES)] && $::env(RED_ECO_KEEP_CLOCK_WIRES)}]
 set stripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
+  if {$keep_clock && [$net getSigType] eq "CLOCK"} { continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
