@@ -386,3 +386,10 @@ detailed wires, and every other signal net is stripped before the whole
 global route. The global route (1,280 s) ended with no overflow and
 1,752,136 um of wire (1,815,971 um in run top-40c). Its detailed route started
 at 12:21 on 12 threads.
+
+Its first pass counted 54,378 violations at 20%, 114,730 at 30% and 153,068
+at 40% (run top-40c: 8,420, 14,307 and 20,765), with the router unable to
+cost its markers on two kept clock nets (clknet_leaf_13_clk_gates_north_1_net
+and clknet_leaf_1_clk_gates_north_0_net, 372 of 410 such warnings). It was
+stopped at 12:41, 20 minutes in: kept detailed wires beside nets routed anew
+from fresh guides do not converge here, as with run top-35's kept wires.
