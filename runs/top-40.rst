@@ -393,3 +393,11 @@ cost its markers on two kept clock nets (clknet_leaf_13_clk_gates_north_1_net
 and clknet_leaf_1_clk_gates_north_0_net, 372 of 410 such warnings). It was
 stopped at 12:41, 20 minutes in: kept detailed wires beside nets routed anew
 from fresh guides do not converge here, as with run top-35's kept wires.
+
+Sign-off's clocks group on run top-40f (7,408 s) passes every item of the
+design: port registers within 29.4 ps of the mean at SS, 33.2 ps at TT and
+39.9 ps at FF (limit 50 ps; run top-39f 46.7, 49.5 and 52.4 ps), the
+``axil_clk`` ports within 33.1 ps, and clock pin slew at most 57.15 ps at TT
+(limit 60 ps). Its one failing item was the pending row ``red_top:clocks``,
+which no longer covered a miss and is removed. The drc group, started at
+11:08 beside the others, had not ended when this record was written.
