@@ -201,7 +201,7 @@ runs, at 26.6 GB, no violation after its eighth pass: 36,303, 6,938, 5,586,
    slew repair                4,871 buffers       1,762 buffers       1,762 buffers
    hold endpoints to mend     6,451               6,409               4,894
    after: setup / hold, SS    -6.8 / -22.6 ps     -6.6 / -3.8 ps      -6.6 / -3.8 ps
-   end                        hold cap (RSZ-0060) DPL-0036            8,673 cells added;
+   end                        RSZ-0060 hold cap   DPL-0036            8,673 cells added;
                                                                       global route
                                                                       unfinished
    =========================  ==================  ==================  ==================
