@@ -4,13 +4,93 @@
 # Note that with both corners loaded the divided clock axil_clk gets the slow corner's latency up
 # to its divider at the fast corner too, so some buffers on clk to axil_clk paths are repairs of
 # misses that sign-off, one corner at a time, does not see.
+#
+# It runs in two rounds (RED_ECO_ROUND). The first reads the router's database (5_route_pre_eco.odb),
+# repairs it, strips every signal wire and routes the whole top globally again; eco_route.tcl then
+# draws every wire again. The second reads that route (5_route_eco1.odb), repairs what its
+# sign-off-like extraction still shows, and sends only the nets that it changed back to the
+# routers: every other net keeps its wires, which the detailed router's incremental mode routes
+# around (its first three passes leave every net with wires alone).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+set round [expr {[info exists ::env(RED_ECO_ROUND)] ? $::env(RED_ECO_ROUND) : 1}]
+if {$round ni {1 2}} {
+  error "eco: RED_ECO_ROUND is $round, not 1 or 2"
+}
+proc eco_default {name first second} {
+  global round
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return [expr {$round == 1 ? $first : $second}]
+}
+load_design [expr {$round == 1 ? "5_route_pre_eco.odb" : "5_route_eco1.odb"}] 5_route.sdc
 set block [ord::get_db_block]
+puts "eco: round $round"
 # The fillers go before any parasitics are read: the ECO route's database has its fillers tied to
 # the supply nets, and their removal after the extraction left the estimator with invalid
 # parasitics, so that every repair stopped at once with EST-0104 (a trial on run top-39f).
 remove_fillers
+source [file join $::env(TOP_FLOW) clock_wire.tcl]
+
+# In the second round the global router tracks the nets that the repairs change (its incremental
+# mode), with every detailed wire as its usage. Its settings are made here, where the incremental
+# mode starts, since its end routes with the settings of the start: the changed nets get the
+# router's pattern and monotonic routes only, with RED_ECO_GRT_ITERATIONS congestion rounds (0
+# unless set; global_route itself takes no 0), and the detailed router resolves what crowding is
+# left. The detailed wires fill many cells beyond the global router's own capacity, so its
+# congestion rounds cannot end the overflow: on run top-40f's second round they were still running
+# after 17 minutes for 3,783 nets (50 rounds), and again after 15 minutes for 2,420 nets, where the
+# end's own 5 rounds did not apply; each time its rounds end with overflow, the router also takes
+# the non-default rule off one congested clock net and starts them again.
+if {$round == 2} {
+  set grt_iterations [expr {[info exists ::env(RED_ECO_GRT_ITERATIONS)] ? $::env(RED_ECO_GRT_ITERATIONS) : 0}]
+  grt::set_verbose 1
+  grt::set_grid_origin 0 0
+  grt::set_congestion_iterations $grt_iterations
+  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
+  grt::set_congestion_report_iter_step 0
+  grt::set_allow_congestion 1
+  puts "eco: incremental global route starts, $grt_iterations congestion rounds"
+  grt::start_incremental
+}
+
+# Clock nets that the first round's route drew longer than the router's first route did (second
+# round only). The first round strips every wire, and on run top-40f its route drew the clock net
+# to port 2's gate copies over 153.0 um where the first route had taken 91.8 um: 104 ps from the
+# leaf buffer to a gate's output at FF, and hold at FF missed by 40.3 ps behind it. A clock net
+# more than RED_ECO_CLOCK_GROWTH um (10 unless set) longer than in 5_route_pre_eco_clock.txt
+# (clock_lengths.tcl) loses its wires ahead of the extraction, so that this session times it on
+# the placement estimate, and it is routed again with the changed nets.
+set rerouted_clocks {}
+if {$round == 2} {
+  set growth_limit [expr {[info exists ::env(RED_ECO_CLOCK_GROWTH)] ? $::env(RED_ECO_CLOCK_GROWTH) : 10}]
+  set table $::env(RESULTS_DIR)/5_route_pre_eco_clock.txt
+  set lengths [dict create]
+  set in [open $table]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: unreadable line in $table: $line"
+    }
+    dict set lengths [lindex $line 0] [lindex $line 1]
+  }
+  close $in
+  if {[dict size $lengths] == 0} {
+    error "eco: $table lists no clock net"
+  }
+  set compared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || ![dict exists $lengths [$net getName]]} { continue }
+    incr compared
+    set now [eco_wire_length $net]
+    set first [dict get $lengths [$net getName]]
+    if {$now - $first > $growth_limit} {
+      puts [format "eco: clock net %s routed %.1f um, %.1f um in the first route: routed again" [$net getName] $now $first]
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted_clocks $net
+    }
+  }
+  puts "eco: [llength $rerouted_clocks] of $compared clock nets routed again"
+}
 
 source [file join $::env(TOP_FLOW) layer_rc.tcl]
 
@@ -25,7 +105,7 @@ proc eco_report {stage} {
 # extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco_start.spef
+set spef $::env(RESULTS_DIR)/5_route_eco${round}_start.spef
 write_spef $spef
 
 # The estimates go in first and the extraction over them, so every routed net keeps its extracted
@@ -33,6 +113,16 @@ write_spef $spef
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
+}
+# The extraction leaves out a net without wires, and the SPEF then leaves it with no wire at all
+# (0.00 fF on run top-40f's detoured clock nets in a first trial): those nets are estimated again.
+foreach net $rerouted_clocks {
+  set iterm [lindex [$net getITerms] 0]
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no timing pin for [$net getName]"
+  }
+  est::estimate_parasitic_net [$pin net]
 }
 # The SDC is read once the extracted parasitics are in, as sign-off reads it: its port delays
 # count from the register clock pin nearest the mean arrival (at_mean_arrival), which it picks
@@ -42,6 +132,10 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+# A clock net without wires comes from the estimate, not from the extraction.
+foreach net [lrange $rerouted_clocks 0 2] {
+  report_net -digits 2 [$net getName]
+}
 eco_report before
 
 # cells as routed
@@ -124,7 +218,9 @@ proc design_is_routed {args} { return 0 }
 # model (32 ohm and 0.17 fF per um) 160 um of wire alone takes about 230 ps. At 100 um the repair
 # found 3,351 long wires on run top-40's route and inserted 4,871 buffers, which took the hold
 # repair's budget; the resizer puts the delay-optimal spacing at 173 um (RSZ-0065).
-set slew_margin [expr {[info exists ::env(RED_ECO_SLEW_MARGIN)] ? $::env(RED_ECO_SLEW_MARGIN) : 30}]
+# In the second round every net keeps its extracted wires but those that the repairs build, so the
+# slew margin is 20% there.
+set slew_margin [eco_default RED_ECO_SLEW_MARGIN 30 20]
 set max_wire [expr {[info exists ::env(RED_ECO_MAX_WIRE)] ? $::env(RED_ECO_MAX_WIRE) : 160}]
 if {[catch {log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire -verbose} message]} {
   puts "eco: slew repair stopped: $message"
@@ -141,8 +237,11 @@ if {[catch {log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -max_
 # cap on run top-40's route (6,451 endpoints to mend), and with 20 ps its hold buffers beside the
 # ingress registers filled the edge columns, so that legalization failed (DPL-0036) even with
 # every cell free; the input margin is therefore 0 unless set.
-set hold_margin [expr {[info exists ::env(RED_ECO_HOLD_MARGIN)] ? $::env(RED_ECO_HOLD_MARGIN) : 10}]
-set input_margin [expr {[info exists ::env(RED_ECO_INPUT_HOLD_MARGIN)] ? $::env(RED_ECO_INPUT_HOLD_MARGIN) : 0}]
+# In the second round, where only the repairs' own nets are estimated, the margin is 5 ps, and the
+# ingress inputs get 5 ps more (run top-40f: ing_side[207] -8.6 ps at TT, a corner that this
+# session does not load).
+set hold_margin [eco_default RED_ECO_HOLD_MARGIN 10 5]
+set input_margin [eco_default RED_ECO_INPUT_HOLD_MARGIN 0 5]
 if {![info exists ingress_inputs] || ![info exists core_outside]} {
   error "eco: the SDC no longer defines ingress_inputs and core_outside"
 }
@@ -199,7 +298,8 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 # Setup is repaired to a 20 ps margin: after the route of every wire again, the paths that this
 # session had repaired to 0.0 ps came out at up to -82.5 ps at sign-off (the reset stage to the
 # gate copies' enables, run top-39f).
-set setup_margin [expr {[info exists ::env(RED_ECO_SETUP_MARGIN)] ? $::env(RED_ECO_SETUP_MARGIN) : 20}]
+# In the second round, whose untouched nets keep their wires, the margin is 10 ps.
+set setup_margin [eco_default RED_ECO_SETUP_MARGIN 20 10]
 if {[catch {log_cmd repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
   puts "eco: setup repair stopped: $message"
   lappend eco_stopped "setup repair: $message"
@@ -227,6 +327,12 @@ foreach inst [$block getInsts] {
 # Where the held cells leave no free site for a new one (run top-40's ECO stage: 24 hold buffers
 # beside the ingress registers, DPL-0036), every cell may move, by at most 20 um across and 10 um up
 # or down; the route that follows draws every signal wire again (eco_route.tcl) in any case.
+set free_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set free_before [$inst getName] [$inst getLocation]
+  }
+}
 if {[catch {detailed_placement} message]} {
   puts "eco: legalization with the routed cells held failed ($message); again with every cell free"
   foreach inst $held {
@@ -239,6 +345,19 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+# the new and resized cells that legalization took more than 10 um from where the repairs put them
+set far 0
+dict for {name location} $free_before {
+  set inst [$block findInst $name]
+  set moved [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) + abs([lindex [$inst getLocation] 1] - [lindex $location 1])) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 10} {
+    incr far
+    if {$far <= 20} {
+      puts [format "eco: legalization moved %s (%s) by %.1f um" $name [[$inst getMaster] getName] $moved]
+    }
+  }
+}
+puts "eco: legalization moved $far of [dict size $free_before] free cells by more than 10 um"
 
 # the stage's reach
 # A net counts as changed when a cell on it was added, moved or given another layout, and when its
@@ -282,54 +401,101 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_mas
   puts [format "eco: added %6d %s" $count $master]
 }
 
-# global route
-# Every signal net loses its wires and the whole top is routed globally again, as in the flow's
-# own step, with the layer settings that the database keeps from it. The detailed route that
-# follows (eco_route.tcl) draws every signal wire again from these guides in any case. The
-# incremental global route over the changed nets took 5 s for 4,781 nets on run top-39, and had
-# not ended after about 50 minutes for 17,240 nets on run top-40; the flow's whole global route
-# of run top-40 took 457 s.
-# With RED_ECO_KEEP_CLOCK_WIRES at 1 the clock nets that the stage did not touch keep their
-# detailed wires (a trial): on run top-40f the clock net to port 2's gate copies, drawn again,
-# took 104 ps at FF from its leaf buffer to a gate's output, and hold missed by 40.3 ps behind it.
-set keep_clock [expr {[info exists ::env(RED_ECO_KEEP_CLOCK_WIRES)] && $::env(RED_ECO_KEEP_CLOCK_WIRES)}]
-set kept 0
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-    incr kept
-    continue
+# global route, second round
+# Only the changed nets and the detoured clock nets lose their wires, and the global router routes
+# them over the usage of every wire kept, with the settings made where its incremental mode began.
+# Allowing congestion keeps the reroute to those nets: without it, the router rips up and reroutes
+# every net through a crowded cell for up to 31 rounds, which would send untouched nets to the
+# detailed router too (the incremental route over run top-40's 17,240 changed nets had not ended
+# after about 50 minutes).
+if {$round == 2} {
+  foreach net $rerouted_clocks {
+    dict set touched [$net getName] $net
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+  set stripped 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+    # a net whose pins did not change is marked for the router by its first pin
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-}
-set tech [ord::get_db_tech]
-set adjustments {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getLayerAdjustment] > 0} {
-    lappend adjustments "[$layer getName] [format %.2f [$layer getLayerAdjustment]]"
+  puts "eco: $stripped of [dict size $touched] changed nets lose their wires; every other net keeps its wires"
+  set t0 [clock seconds]
+  grt::end_incremental
+  puts "eco: incremental global route took [expr {[clock seconds] - $t0}] s"
+  set unguided {}
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
   }
-}
-if {[llength $adjustments] == 0} {
-  error "eco: the database keeps no global-route layer adjustment"
-}
-puts "eco: $kept clock nets keep their wires"
-puts "eco: $stripped nets lose their wires; layer adjustments [join $adjustments {, }];\
-  signal layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
-  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
-set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {-congestion_iterations 30 -verbose}}]
-# With RED_ECO_ALLOW_CONGESTION at 1 the route goes on with what overflow the global router leaves,
-# for the detailed router to resolve; its violation count then decides.
-if {[info exists ::env(RED_ECO_ALLOW_CONGESTION)] && $::env(RED_ECO_ALLOW_CONGESTION)} {
-  lappend grt_args -allow_congestion
-}
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] changed nets have no route guide, among them [lrange $unguided 0 4]"
+  }
+  foreach net $rerouted_clocks {
+    if {[catch {report_wire_length -net [$net getName] -global_route} message]} {
+      puts "eco: no global route length for [$net getName]: $message"
+    }
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_6_eco2_grt.odb
+} else {
 
-# The routing runs in a session of its own (eco_route.tcl), which reads this database: the
-# router's memory (27 GB for the top at 12 threads) then does not come on top of the timer's and
-# the extracted parasitics'.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  # global route, first round
+  # Every signal net loses its wires and the whole top is routed globally again, as in the flow's
+  # own step, with the layer settings that the database keeps from it. The detailed route that
+  # follows (eco_route.tcl) draws every signal wire again from these guides in any case. The
+  # incremental global route over the changed nets took 5 s for 4,781 nets on run top-39, and had
+  # not ended after about 50 minutes for 17,240 nets on run top-40; the flow's whole global route
+  # of run top-40 took 457 s.
+  # With RED_ECO_KEEP_CLOCK_WIRES at 1 the clock nets that the stage did not touch keep their
+  # detailed wires (a trial): on run top-40f the clock net to port 2's gate copies, drawn again,
+  # took 104 ps at FF from its leaf buffer to a gate's output, and hold missed by 40.3 ps behind it.
+  set keep_clock [expr {[info exists ::env(RED_ECO_KEEP_CLOCK_WIRES)] && $::env(RED_ECO_KEEP_CLOCK_WIRES)}]
+  set kept 0
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  set tech [ord::get_db_tech]
+  set adjustments {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getLayerAdjustment] > 0} {
+      lappend adjustments "[$layer getName] [format %.2f [$layer getLayerAdjustment]]"
+    }
+  }
+  if {[llength $adjustments] == 0} {
+    error "eco: the database keeps no global-route layer adjustment"
+  }
+  puts "eco: $kept clock nets keep their wires"
+  puts "eco: $stripped nets lose their wires; layer adjustments [join $adjustments {, }];\
+    signal layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
+    [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+  set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {-congestion_iterations 30 -verbose}}]
+  # With RED_ECO_ALLOW_CONGESTION at 1 the route goes on with what overflow the global router leaves,
+  # for the detailed router to resolve; its violation count then decides.
+  if {[info exists ::env(RED_ECO_ALLOW_CONGESTION)] && $::env(RED_ECO_ALLOW_CONGESTION)} {
+    lappend grt_args -allow_congestion
+  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+
+  # The routing runs in a session of its own (eco_route.tcl), which reads this database: the
+  # router's memory (27 GB for the top at 12 threads) then does not come on top of the timer's and
+  # the extracted parasitics'.
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+}

@@ -1,8 +1,17 @@
 # Detailed route of the timing ECO (make red_top-eco, after eco.tcl), in a session of its own.
 # It reads the ECO's database, whose nets have new guides from a whole global route (eco.tcl),
 # and writes 5_route.odb, which the finishing stage reads.
+# In the second round (RED_ECO_ROUND 2) it reads 5_6_eco2_grt.odb, where only the nets that the
+# second round changed have new guides, and every other net keeps the guides of the first round's
+# global route, along which the first round's route had drawn it. Its wires are stripped here too:
+# with them kept, the router's incremental mode (whose first three passes route only the nets
+# without wires) counted 1,113,196 violations at 20% of its first pass on run top-40g.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 5_route.sdc
+set round [expr {[info exists ::env(RED_ECO_ROUND)] ? $::env(RED_ECO_ROUND) : 1}]
+if {$round ni {1 2}} {
+  error "eco: RED_ECO_ROUND is $round, not 1 or 2"
+}
+load_design [expr {$round == 1 ? "5_4_eco_grt.odb" : "5_6_eco2_grt.odb"}] 5_route.sdc
 set block [ord::get_db_block]
 
 # Every signal net is drawn again from its guides, as on a fresh global route: eco.tcl strips the
@@ -23,6 +32,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $stripped nets lose their wires ahead of the detailed route"
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted signal nets without wires go to the detailed router"
 
 # Every signal net with two or more pins needs a guide, or the router leaves it unrouted and
 # reports no violation. In run top-39's ECO stage the 2,189 nets that the repairs created had
@@ -40,7 +56,7 @@ if {[llength $unguided]} {
 }
 
 # routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 # The router can stop in its pin access with DRT-1231 on a pin of an untouched net, whose wires

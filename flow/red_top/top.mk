@@ -78,16 +78,24 @@ red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(RED_TOP_ROOT)/flow/layout_image.py $< $(RED_TOP_WORK)/red_top_routed.png 1200
 
 # timing ECO on the routed database (eco.tcl), between the route and the finishing stage
-# The router's database is kept as the ECO's start; eco.tcl repairs and writes 5_4_eco_grt.odb,
-# and eco_route.tcl routes it in a session of its own and writes 5_route.odb, which the finishing
-# stage reads. A route newer than the ECO's stamp starts the ECO again.
+# The router's database is kept as the ECO's start (5_route_pre_eco.odb). Round 1: eco.tcl repairs
+# and writes 5_4_eco_grt.odb, and eco_route.tcl routes every signal wire again in a session of its
+# own. Round 2 (RED_ECO_ROUND=2) reads that route (5_route_eco1.odb) with the first route's clock
+# lengths (clock_lengths.tcl), repairs, and routes only the nets that it changed; its route is the
+# 5_route.odb that the finishing stage reads. A route newer than the ECO's stamp starts the ECO
+# again.
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
 
 .PHONY: red_top-eco
 red_top-eco:
 	if [ ! -f $(RED_TOP_ECO_STAMP) ] || [ $(RED_TOP_RESULTS)/5_route.odb -nt $(RED_TOP_ECO_STAMP) ]; then \
 	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb && \
+	  CLOCK_LENGTHS_ODB=$(RED_TOP_RESULTS)/5_route_pre_eco.odb CLOCK_LENGTHS_FILE=$(RED_TOP_RESULTS)/5_route_pre_eco_clock.txt \
+	    openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/clock_lengths.tcl && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco1.odb && \
+	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 RED_ECO_ROUND=2 && \
+	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco2_route RED_ECO_ROUND=2 && \
 	  touch $(RED_TOP_ECO_STAMP); \
 	fi
