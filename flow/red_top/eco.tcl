@@ -32,35 +32,18 @@ puts "eco: round $round"
 remove_fillers
 source [file join $::env(TOP_FLOW) clock_wire.tcl]
 
-# In the second round the global router tracks the nets that the repairs change (its incremental
-# mode), with every detailed wire as its usage. Its settings are made here, where the incremental
-# mode starts, since its end routes with the settings of the start: the changed nets get the
-# router's pattern and monotonic routes only, with RED_ECO_GRT_ITERATIONS congestion rounds (0
-# unless set; global_route itself takes no 0), and the detailed router resolves what crowding is
-# left. The detailed wires fill many cells beyond the global router's own capacity, so its
-# congestion rounds cannot end the overflow: on run top-40f's second round they were still running
-# after 17 minutes for 3,783 nets (50 rounds), and again after 15 minutes for 2,420 nets, where the
-# end's own 5 rounds did not apply; each time its rounds end with overflow, the router also takes
-# the non-default rule off one congested clock net and starts them again.
-if {$round == 2} {
-  set grt_iterations [expr {[info exists ::env(RED_ECO_GRT_ITERATIONS)] ? $::env(RED_ECO_GRT_ITERATIONS) : 0}]
-  grt::set_verbose 1
-  grt::set_grid_origin 0 0
-  grt::set_congestion_iterations $grt_iterations
-  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
-  grt::set_congestion_report_iter_step 0
-  grt::set_allow_congestion 1
-  puts "eco: incremental global route starts, $grt_iterations congestion rounds"
-  grt::start_incremental
-}
-
 # Clock nets that the first round's route drew longer than the router's first route did (second
 # round only). The first round strips every wire, and on run top-40f its route drew the clock net
 # to port 2's gate copies over 153.0 um where the first route had taken 91.8 um: 104 ps from the
 # leaf buffer to a gate's output at FF, and hold at FF missed by 40.3 ps behind it. A clock net
 # more than RED_ECO_CLOCK_GROWTH um (10 unless set) longer than in 5_route_pre_eco_clock.txt
 # (clock_lengths.tcl) loses its wires ahead of the extraction, so that this session times it on
-# the placement estimate, and it is routed again with the changed nets.
+# the placement estimate, and it is routed again with the changed nets. The incremental global
+# route reroutes a net only where its pins moved: in run top-40g the route drew each of these nets
+# again along its old guides to within 0.1 um of its old length, and with its guides cleared as
+# well the global route left it with none (a trial, top-40i). Its guides are therefore cleared and
+# its loads disconnected while the incremental mode starts, and connected again after, so that the
+# global router takes its pins as moved.
 set rerouted_clocks {}
 if {$round == 2} {
   set growth_limit [expr {[info exists ::env(RED_ECO_CLOCK_GROWTH)] ? $::env(RED_ECO_CLOCK_GROWTH) : 10}]
@@ -86,10 +69,46 @@ if {$round == 2} {
     if {$now - $first > $growth_limit} {
       puts [format "eco: clock net %s routed %.1f um, %.1f um in the first route: routed again" [$net getName] $now $first]
       odb::dbWire_destroy [$net getWire]
+      $net clearGuides
       lappend rerouted_clocks $net
     }
   }
   puts "eco: [llength $rerouted_clocks] of $compared clock nets routed again"
+}
+
+# In the second round the global router tracks the nets that the repairs change (its incremental
+# mode), with every detailed wire as its usage. Its settings are made here, where the incremental
+# mode starts, since its end routes with the settings of the start: the changed nets get the
+# router's pattern and monotonic routes only, with RED_ECO_GRT_ITERATIONS congestion rounds (0
+# unless set; global_route itself takes no 0), and the detailed router resolves what crowding is
+# left. The detailed wires fill many cells beyond the global router's own capacity, so its
+# congestion rounds cannot end the overflow: on run top-40f's second round they were still running
+# after 17 minutes for 3,783 nets (50 rounds), and again after 15 minutes for 2,420 nets, where the
+# end's own 5 rounds did not apply; each time its rounds end with overflow, the router also takes
+# the non-default rule off one congested clock net and starts them again.
+if {$round == 2} {
+  set grt_iterations [expr {[info exists ::env(RED_ECO_GRT_ITERATIONS)] ? $::env(RED_ECO_GRT_ITERATIONS) : 0}]
+  grt::set_verbose 1
+  grt::set_grid_origin 0 0
+  grt::set_congestion_iterations $grt_iterations
+  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
+  grt::set_congestion_report_iter_step 0
+  grt::set_allow_congestion 1
+  puts "eco: incremental global route starts, $grt_iterations congestion rounds"
+  set held_loads {}
+  foreach net $rerouted_clocks {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend held_loads $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  grt::start_incremental
+  foreach {iterm net} $held_loads {
+    $iterm connect $net
+  }
+  puts "eco: [expr {[llength $held_loads] / 2}] loads of the detoured clock nets connected again"
 }
 
 source [file join $::env(TOP_FLOW) layer_rc.tcl]
