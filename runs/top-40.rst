@@ -402,3 +402,116 @@ design: port registers within 29.4 ps of the mean at SS, 33.2 ps at TT and
 which no longer covered a miss and is removed. The drc group passes (7,975
 s, 271 of 1,353 windows, no marker beyond the 17 rules that stock blocks
 break too).
+
+Run top-40g: the ECO stage's second round
+-----------------------------------------
+
+Run top-40g is run top-40f's route (the first ECO round's, ``5_route_eco1.odb``)
+after a second ECO round (commit 3a61f70, ``eco.tcl`` with
+``RED_ECO_ROUND=2``), detailed-routed by ``eco_route.tcl`` and finished in run
+top-40's folder.
+
+The round's session on run top-40f's routed database:
+
+- Clock nets against the first route (``clock_lengths.tcl`` on
+  ``5_route_pre_eco.odb``): 11 of 4,115 had grown by more than 10 um in the
+  first round's route, among them the leaf net of port 2's gate copies
+  (``clknet_4_13__leaf_clk_gates_north_2_net``, 152.9 um against 91.8 um), the
+  north region 6 and 3 roots, and four nets of the tile tree
+  (``clk_tile_root_net`` 190.9 against 164.0 um). They lost their wires ahead
+  of the extraction and were timed on the placement estimate. The extraction
+  leaves a net without wires out, and the SPEF then left them with no wire at
+  all (0.00 fF, seen in a first attempt); they are now estimated again after
+  the SPEF is read (17.8 fF on ``clk_region_north_6_net``).
+- The session read setup -68.8 ps at the slow corner before its repairs,
+  sign-off's figure on run top-40f.
+- Repairs: slew (20% margin) 366 buffers and 44 resized; hold (5 ps, the
+  ingress inputs 5 ps more, ``clk`` to ``axil_clk`` left out) 151 buffers,
+  then 528 at the SRAM inputs; setup (10 ps margin) 24 buffers, 77 resized
+  (59 of them Vt swaps) and 28 pin swaps. The session's last figures: setup
+  0.0 ps and hold +8.7 ps at the slow corner. 1,130 cells were added
+  (740 BUFx2), 58 resized or moved, and 2,420 nets changed.
+- Legalization with the routed cells held moved 227 of the 1,188 free cells
+  by more than 10 um (hold buffers by up to 26 um, one cell by 63.4 um).
+- The incremental global route over the changed nets (2,173 rerouted,
+  60,333 um) took 1 s with no congestion rounds. Two earlier attempts, with
+  its default 50 rounds and then with 5 rounds set at its end only, were
+  still in the rounds after 17 and 15 minutes and were stopped: the detailed
+  wires fill cells beyond the global router's capacity, and each time its
+  rounds end with overflow it takes the non-default rule off one clock net and
+  starts them again. Its settings now come where its incremental mode starts.
+
+Detailed route with the untouched wires kept: the router's incremental mode
+(its first three passes route only the nets without wires, here 2,547)
+counted 1,113,196 violations at 20% of its first pass (run top-40c: 8,420)
+and was stopped after 7 minutes. As with run top-35 and trial top-40d, kept
+wires do not converge here. The round's route therefore strips every signal
+wire, as the first round's does, and routes from the guides: the changed nets
+have the new ones, and every other net the guides of the first round's whole
+global route, along which run top-40f's wires were drawn.
+
+Its detailed route (14 threads) reached no violation after its 13th pass
+(43,123, 9,167, 7,978, 532, 231, 132, 92, 91, 91, 5, 3, 3, 0) in 1 h 16 min,
+at a peak of 28.7 GB; the finishing stage took 5 minutes.
+
+.. table:: Sign-off of run top-40g against run top-40f
+
+   ==============================  ====================================  ====================================
+   check                           top-40f                               top-40g
+   ==============================  ====================================  ====================================
+   placement, macros, grid,        PASS                                  PASS (0 of 98,838 signal nets open,
+   routing                                                               0 router violations)
+   lvs, gatesim                    PASS                                  PASS
+   power, ir                       PASS, 232.3 mW, 2.116% / 2.039%       PASS, 232.1 mW at TT (workload),
+                                                                         2.116% VSS / 2.039% VDD
+   equiv, rtl, structure,          PASS                                  PASS (55,359 cells)
+   crossings, size
+   corners, parasitics, sdc,       PASS                                  PASS
+   constrained, exceptions
+   slack, setup at SS              -68.8 ps, 152 endpoints               -26.8 ps, 38 endpoints (met at TT
+                                                                         and FF)
+   slack, hold SS / TT / FF        met / -21.5 (17) / -40.3 ps (348)     met / -6.0 (5) / -27.1 ps (67)
+   electrical, slew over 0.32 ns   371 pins at SS, worst 0.662 ns        68 pins at SS, 69 at TT, 86 at FF,
+                                                                         worst 0.430 ns; capacitance met
+   clocks, drc                     PASS                                  see below
+   ==============================  ====================================  ====================================
+
+From sign-off's reports of run top-40g:
+
+- Setup at SS: the reset stage ``u_reset.tile_rst_n[0]`` to gate copies'
+  enables (``clk_gate_clone_2398``, -26.8 ps), the event counters'
+  increments (``u_regs.event_q[30]`` to ``increment[7]``, -24.2 ps) and the
+  dispatch stage to gate copies' enables (-23.3 ps).
+- Hold at FF and TT: every listed miss is port 2's (``u_edge.beat_data`` to
+  ``u_buf.held_data`` and ``staged_data``, and ``staged_data`` to the next
+  one's scan input), behind the same gate copies as on run top-40f. Its clock
+  net was routed along its old guides again (below), so this miss is smaller
+  (-27.1 against -40.3 ps) only because the round repaired hold on it.
+- Slew: one net, the repair buffer ``wire24398`` and the gate copies' scan
+  enables behind it (0.430 ns), built by this round's slew repair and
+  estimated in its session.
+
+Project checks on run top-40g: hold buffers 7.60% (14,694 cells, 1,071.2
+um2 of 14,100.3 um2), SLVT 1.8%, feedthrough offsets 0 (1,712 pairs),
+channels up to 7.830 um with no cell; the scan shift simulation of all 32
+chains passes; idle power ratio 12.64% (32.165 mW idle against 254.523 mW at
+full load, ``build/power40g``). Flat timing (``build/flat40g``): at SS setup
+-26.8 ps (36 endpoints), hold +3.8 ps, register clock spread 134.1 ps (594.3
+to 728.5 ps; tiles 91.0 ps, latest ``gen_port[2].u_buf.held_data[100]``); at
+FF hold -27.1 ps (99 endpoints), tile to spine hold -6.1 ps (18 of 240),
+spread 127.4 ps. Tile-to-tile setup and hold are met at both corners.
+``make handoff-views`` wrote every view of both levels from run top-40g
+(``build/handoff40g``).
+
+The detoured clock nets: the route drew all 11 again to within 0.1 um of
+their first-round lengths (port 2's leaf net 152.8 um). The incremental global
+route reroutes a net only where its pins moved, so it kept their old guides.
+Two trials on the same session, run to the global route only:
+
+- top-40i, with the nets' guides cleared too: the global route left the 11
+  nets with no guide, and the stage's guide check stopped it.
+- top-40j, with the guides cleared and the nets' loads disconnected while the
+  incremental mode starts and connected again after it (``eco.tcl``): the
+  global route rerouted them, port 2's leaf net at 82.1 um (the first route's
+  detailed wire: 91.8 um), the north region 6 root at 135.7 um (124.2), the
+  tile root at 171.0 um (164.0).
