@@ -6,10 +6,10 @@ times, once for each group of 16 ports. Each copy holds 16 placed copies of
 ``red_tile`` and 32 SRAM macros, with one supply and one clock input. Its
 ports, registers and function are those of Interface of Itajai-RED.
 
-``red_top`` is not signed off. Its figures come from run top-10, the routed
-top of commit a24ab0b, and from its whole sign-off run, and the tile's from
-run tile-5, which is signed off. A clock tree redesign is under way and the
-power grid is being changed, so every figure of run top-10 below will be
+``red_top`` is not signed off. Its figures come from run top-40g, the
+routed top of commit 3a61f70 after both rounds of the timing ECO, from its
+sign-off by groups and from ``make handoff-views`` on it, and the tile's from
+run tile-5, which is signed off (``runs/top-40.rst``). The figures will be
 replaced from the released build. Figures that rest on the SRAMs'
 typical-only views are marked as estimates.
 
@@ -44,8 +44,8 @@ The Liberty views are written from the functional constraints without the
 ports' driving cell, which the model would otherwise count into every arc.
 ``scan_en`` is left free in them, so that the scan pins keep their checks. The
 top's views are timed with the tile's views of the same corner. The top's
-SPEF equals the sign-off's extraction of run top-10 line for line, apart from
-its date, and the tile's equals that of run tile-5.
+SPEF equals the sign-off's extraction of run top-40g line for line, apart
+from its date, and the tile's equals that of run tile-5.
 
 Outline and pins
 ----------------
@@ -61,40 +61,45 @@ Outline and pins
 
 Every signal pin of ``red_top`` lies on the die's edge. Offsets below are pin
 centres measured from the south-west corner, along y on the west and east
-edges and along x on the south and north edges, in run top-10. The floorplan
-script fixes the regions, and the pin placer sets the offsets within them,
-so these can move by a few tracks in the released build.
+edges and along x on the south and north edges, in run top-40g, as
+``flow/handoff/pin_groups.py`` reads them from the hand-off abstract. The
+floorplan script fixes the regions, and the pin placer sets the offsets
+within them, so these can move by a few tracks in the released build.
 
-.. table:: Pin groups of ``red_top`` (run top-10)
+.. table:: Pin groups of ``red_top`` (run top-40g)
 
-   ==============================  =====  =====  ================  ====  ============
-   group                           edge   layer  offset (um)       pins  pitch (um)
-   ==============================  =====  =====  ================  ====  ============
-   ingress port 0                  west   M4     260.460-274.860   151   0.096
-   ingress port 1                  west   M4     242.124-256.524   151   0.096
-   ingress port 2                  west   M4     223.692-238.092   151   0.096
-   ingress port 3                  west   M4     205.356-219.756   151   0.096
-   ingress port 4                  west   M4     187.020-201.420   151   0.096
-   ingress port 5                  west   M4     168.684-183.084   151   0.096
-   ingress port 6                  west   M4     150.252-164.652   151   0.096
-   ingress port 7                  west   M4     131.916-146.316   151   0.096
-   ingress port 8                  east   M4     257.580-271.980   151   0.096
-   ingress port 9                  east   M4     239.244-253.644   151   0.096
-   ingress port 10                 east   M4     220.908-235.308   151   0.096
-   ingress port 11                 east   M4     202.476-216.876   151   0.096
-   ingress port 12                 east   M4     184.140-198.540   151   0.096
-   ingress port 13                 east   M4     165.804-180.204   151   0.096
-   ingress port 14                 east   M4     147.468-161.868   151   0.096
-   ingress port 15                 east   M4     129.036-143.436   151   0.096
-   egress                          north  M7     142.544-162.064   151   0.064 or more
-   AXI4-Lite                       south  M5     142.956-152.700   100   0.096 or more
-   ``clk``                         south  M5     163.308           1
-   ``rst_n``                       south  M5     164.748           1
-   scan                            south  M5     167.820-174.252   65    0.096 or more
-   ==============================  =====  =====  ================  ====  ============
+   ===============  =====  =====  ===============  ====  =============
+   group            edge   layer  offset (um)      pins  pitch (um)
+   ===============  =====  =====  ===============  ====  =============
+   ingress port 0   west   M4     260.460-274.860  151   0.096
+   ingress port 1   west   M4     242.124-256.524  151   0.096
+   ingress port 2   west   M4     223.692-238.092  151   0.096
+   ingress port 3   west   M4     205.356-219.756  151   0.096
+   ingress port 4   west   M4     187.020-201.420  151   0.096
+   ingress port 5   west   M4     168.684-183.084  151   0.096
+   ingress port 6   west   M4     150.252-164.652  151   0.096
+   ingress port 7   west   M4     131.916-146.316  151   0.096
+   ingress port 8   east   M4     257.580-271.980  151   0.096
+   ingress port 9   east   M4     239.244-253.644  151   0.096
+   ingress port 10  east   M4     220.908-235.308  151   0.096
+   ingress port 11  east   M4     202.476-216.876  151   0.096
+   ingress port 12  east   M4     184.140-198.540  151   0.096
+   ingress port 13  east   M4     165.804-180.204  151   0.096
+   ingress port 14  east   M4     147.468-161.868  151   0.096
+   ingress port 15  east   M4     129.036-143.436  151   0.096
+   egress           north  M7     168.464-187.664  151   0.128
+   AXI4-Lite        south  M5     123.756-133.260  100   0.048 or more
+   ``clk``          south  M5     163.308          1
+   ``rst_n``        south  M5     164.748          1
+   scan             south  M5     167.820-174.252  65    0.048 or more
+   ===============  =====  =====  ===============  ====  =============
 
 Within a group the pins follow the order of their names, from the lower
-offset up. An ingress port runs ``ing_valid[p]``, ``ing_data[128p]`` to
+offset up, but where a group passes a supply strap the pin placer set a few
+pins at half the pitch and out of that order (in run top-40g
+``s_axil_wdata[10]`` to ``[21]``, ``s_axil_rdata[3]`` to ``[13]``,
+``scan_in[14]`` to ``[23]`` and ``scan_out[27]`` to ``[31]``); the abstract
+gives every pin's place. An ingress port runs ``ing_valid[p]``, ``ing_data[128p]`` to
 ``ing_data[128p+127]``, ``ing_side[21p]`` to ``ing_side[21p+20]`` and
 ``ing_credit[p]``. Egress runs ``egr_valid``, ``egr_ready``, ``egr_data[0]``
 to ``egr_data[127]`` and ``egr_side[0]`` to ``egr_side[20]``. The AXI4-Lite
@@ -132,18 +137,18 @@ time at which ``clk`` reaches the block's port registers. That insertion
 delay, from the ``clk`` pin to the mean arrival at the port registers, is the
 requirement handed to the switch.
 
-.. table:: ``clk`` insertion from the pin (run top-10, routed)
+.. table:: ``clk`` insertion from the pin (run top-40g, routed)
 
    ======  ==================  =================  ===================  =======================
    corner  port registers,     port registers,    every register,      every register, with
            mean                earliest, latest   mean                 sign-off's driver
    ======  ==================  =================  ===================  =======================
-   SS      712.9 ps            659.1, 839.1 ps    697.8 ps             747.8 ps
-   TT      564.2 ps            524.8, 692.6 ps    555.7 ps             582.9 ps
-   FF      478.5 ps            437.9, 609.4 ps    475.4 ps             492.6 ps
+   SS      620.9 ps            606.2, 664.1 ps    634.3 ps             644.5 ps
+   TT      482.6 ps            459.4, 520.3 ps    493.9 ps             500.5 ps
+   FF      401.1 ps            370.4, 436.7 ps    411.6 ps             416.3 ps
    ======  ==================  =================  ===================  =======================
 
-All but the last column were measured by ``make handoff`` on run top-10's
+All but the last column were measured by ``make handoff`` on run top-40g's
 routed database (``flow/handoff/clocks.tcl``, in each corner's Liberty
 session). Each session loads one corner, the hand-off's extraction, which is
 the sign-off's, and the functional constraints without drivers, so ``clk``
@@ -152,19 +157,17 @@ between its early and late arrival, as the sign-off takes it. The port
 registers are the 2,578 flip-flops that paths from or to the ``clk`` ports
 start or end at (2,416 in the ingress edge, 155 in egress, 5 in dispatch, the
 reset's first stage and the divider's phase flop), with clock gates and
-lock-up latches left out, as the flow's port balance finds them. The sign-off
-counts 2,633 registers on port paths, and the 55 that this count leaves out
-were not identified. The last column is the sign-off's mean over every register of
-run top-10, with the constraints' ``BUFx4_ASAP7_75t_R`` driving the pin, which
-adds 50.0 ps at SS, 27.2 ps at TT and 17.2 ps at FF. The switch's own driver
-and wire to the pin add their delay in the same way.
+lock-up latches left out, as the flow's port balance finds them; the
+sign-off's clocks check counts the same 2,578 in the functional mode (2,604
+in shift) on run top-40g. The last column is the sign-off's mean over every register of
+run top-40g, with the constraints' ``BUFx4_ASAP7_75t_R`` driving the pin.
+The switch's own driver and wire to the pin add their delay in the same way.
 
 The port budgets count from the register nearest the mean over every
-register, 15.1 ps ahead of the port registers' mean at SS. The sign-off holds
-the port registers within 50 ps of that mean at every corner. Run top-10
-misses this by up to 147.0 ps at SS (475 of 2,633 registers). The clock tree
-redesign addresses this miss, and the released build's figures will replace
-the table.
+register, 13.4 ps after the port registers' mean at SS. The sign-off holds
+the port registers within 50 ps of that mean at every corner; run top-40g
+holds them within 29.9 ps at SS, 34.5 ps at TT and 41.1 ps at FF (0 of 2,578
+over), and the ``axil_clk`` port registers within 33.1 ps.
 
 .. table:: Port budgets (constraints by mode, the specification's limits)
 
@@ -193,7 +196,7 @@ changes an output no earlier than its edge. In the functional mode
 ``scan_en`` is held at 0 and the setup of paths from ``scan_in`` and to
 ``scan_out`` is cut, so their zero delays serve the hold checks alone. Run
 top-10's sign-off read an earlier version of these constraints, with budgets of
-500 ps on the scan ports in the functional mode.
+500 ps on the scan ports in the functional mode; run top-40g's read these.
 
 The AXI4-Lite master sees one clock, ``s_axil_aclk``, the block's ``clk``
 divided by two. It is high for 0.5 ns of its 2.0 ns period and its rising
@@ -203,19 +206,19 @@ edge. The AXI4-Lite budgets count from the ``axil_clk`` registers' mean
 arrival, not from the ``s_axil_aclk`` pin, because the forwarded clock reaches
 no register of its own.
 
-.. table:: ``s_axil_aclk`` and ``axil_clk`` from the ``clk`` pin (run top-10, routed)
+.. table:: ``s_axil_aclk`` and ``axil_clk`` from the ``clk`` pin (run top-40g, routed)
 
    ======  =====================  =========================  ======================
    corner  ``s_axil_aclk`` pin    ``axil_clk`` registers,    registers after the
                                   mean                       ``s_axil_aclk`` pin
    ======  =====================  =========================  ======================
-   SS      605.2 ps               699.4 ps                   94.2 ps
-   TT      482.6 ps               555.0 ps                   72.4 ps
-   FF      410.6 ps               471.3 ps                   60.7 ps
+   SS      562.2 ps               628.3 ps                   66.1 ps
+   TT      416.8 ps               467.4 ps                   50.6 ps
+   FF      331.6 ps               373.6 ps                   42.0 ps
    ======  =====================  =========================  ======================
 
 The master's inputs and outputs are therefore timed against an edge that
-reaches the block's AXI4-Lite registers 60.7 to 94.2 ps after it leaves the
+reaches the block's AXI4-Lite registers 42.0 to 66.1 ps after it leaves the
 ``s_axil_aclk`` pin. These figures were measured in the same sessions as the
 ``clk`` insertion.
 
@@ -269,28 +272,32 @@ The block has one supply, VDD, with ground VSS, at the corners' voltages of
 0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C). It has no power
 switch and no retention.
 
-.. table:: Power at full load, TT, bench run workload (run top-10 sign-off)
+.. table:: Power at full load, TT, bench run workload (run top-40g sign-off)
 
    ======================================================  ==========  =========
    part                                                    power       estimate
    ======================================================  ==========  =========
-   standard cells of the top                               86.4 mW
-   16 tiles, 8.48 mW each (run tile-5)                     135.7 mW
-   32 SRAMs, their typical view and the specification's    149.4 mW    yes
+   standard cells of the top                               82.3 mW
+   32 SRAMs, their typical view and the specification's    149.8 mW    yes
    3.0 and 0.6 mW per macro
-   total                                                   371.5 mW    yes
-   supply current, VDD and VSS each                        531 mA      yes
+   the top as the sign-off's power check counts it         232.1 mW    yes
+   16 tiles, 8.48 mW each (run tile-5's sign-off)          135.7 mW
+   total                                                   367.9 mW    yes
+   supply current, VDD and VSS each                        526 mA      yes
    ======================================================  ==========  =========
 
 The current is the total divided by 0.70 V. The sign-off computes power at TT
-only, so no SS or FF figure exists. The parts come from the sign-off's power
-of each instance.
+only, so no SS or FF figure exists. The top's parts come from the sign-off's
+power of each instance (its ``instances.tsv``), which gives the tile
+instances no power of their own in the groups that run top-40g was signed
+off in; the tiles' row is their own sign-off's figure, added here.
 
 Between collective phases the engine stays clocked and empty. With the
 activity of bench runs idle and workload, on the routed netlists and
-parasitics of runs top-10 and tile-5, the standard cells draw 24.2 mW idle and
-259.8 mW at full load, a ratio of 9.32% against the specification's 14%. The
-SRAMs draw about 90 mW more in both runs, from their typical-only views.
+parasitics of runs top-40g and tile-5, the standard cells of both levels draw
+32.165 mW idle and 254.523 mW at full load (``make power-ratio``), a ratio of
+12.64% against the specification's 14%. The SRAMs' power comes on top in
+both runs, from their typical-only views.
 
 The specification allows 3% static drop on each rail, counted from the bumps.
 The engine takes all of it, 0.5% inside a tile and 2.5% in the top's grid,
@@ -312,11 +319,12 @@ The 99 bumps form an array of 9 columns and 11 rows on a 37.8 um pitch,
 centred on the die, with VDD and VSS alternating along every row and column,
 so that each rail has a bump within 13 um of every edge. It replaces the
 50 um grid of run top-10. Run tile-5 dropped 0.24% inside the tile. Run
-top-10 dropped 3.624% on VDD (25.4 mV at port 7's 64x21 SRAM), above the
-top's 2.5%, and its VSS drop was not analysed, because the bottom row's VSS
-rail had no via to the grid. A scratch analysis of the new grid on run
-top-10's database gave 2.04% on VDD and 2.12% on VSS. All rest on the SRAMs'
-estimated power, and the released build will replace these figures.
+top-40g's sign-off drops 2.116% on VSS (14.8 mV at port 1's 64x21 SRAM) and
+2.039% on VDD (14.3 mV at port 12's), within the top's 2.5%. Both rest on the
+SRAMs' estimated power, and on the power that the sign-off's check counts
+for the top, which gives the tiles' own cells none (above); how much of the
+tiles' 135.7 mW the top's grid then leaves out of its drop was not
+analysed.
 
 Scan
 ----
@@ -330,56 +338,58 @@ clock gate, so all gates pass the clock and the divider's gate passes every
 shift. Shift runs at 10 ns (100 MHz). With ``scan_en`` low the block runs
 its functional clocks.
 
-.. table:: Scan chains (run top-10)
+.. table:: Scan chains (run top-40g)
 
    ===========================  ===========================================================
    item                         value
    ===========================  ===========================================================
    chains                       32, ``scan_in[i]`` to ``scan_out[i]``
-   length                       1,826 shift cycles (31 chains), 1,825 (one chain)
-   one chain                    about 283 top flops, a lock-up latch, one tile chain of
-                                1,259 flops, a lock-up latch, the rest of its top flops
-   lock-up latches              66 ``DLLx1_ASAP7_75t_R``, transparent while their clock is
-                                low, around each tile segment and where a chain passes
-                                between ``clk`` and ``axil_clk`` flops
+   length                       1,826 shift cycles (27 chains), 1,825 (5 chains)
+   one chain                    one tile chain of 1,259 flops first, fed from its
+                                ``scan_in``, a lock-up latch, then about 566 top flops
+   lock-up latches              34, transparent while their clock is low: a
+                                ``DLLx1_ASAP7_75t_R`` after each tile segment, and two
+                                ``DLLx2_ASAP7_75t_R`` where a chain passes between ``clk``
+                                and ``axil_clk`` flops
    shift                        ``scan_en`` high, ``clk`` at 10 ns
    ===========================  ===========================================================
 
 The chain file of the hand-off gives each chain's order and the inversion
 parity after every element. ``make scan-sim-top`` shifted a pattern through
-all 32 chains of run top-10 (18,209 top cells, 1,890 shift cycles) and
-passed. The stitching was reordered after run top-10, so that each chain
-starts with its tile: a trial on run top-13's placement gave 32 chains of
-1,825 or 1,826 shift cycles with 35 latches. The released build's chain file
-replaces these figures.
+all 32 chains of run top-40g (18,173 top cells, 1,890 shift cycles) and
+passed.
 
 What was checked and what was not
 ---------------------------------
 
-The tile is signed off (run tile-5). The top's whole sign-off run on run
-top-10 passed 19 checks, LVS, the bench on the netlist and DRC (no marker
-beyond the stock blocks' rules on 271 of 1,353 windows) among them. These
-stayed open:
+The tile is signed off (run tile-5). Run top-40g was signed off in groups
+(``runs/top-40.rst``). It passes placement, macros, grid, routing, LVS,
+gatesim (the bench on the netlist), power, IR drop, equiv, rtl, structure,
+crossings, size, corners, parasitics, sdc, constrained and exceptions;
+clocks (port registers within 29.9, 34.5 and 41.1 ps of the mean at SS, TT
+and FF, clock pin slew at most 57.0 ps at TT) and DRC (no marker beyond the
+stock blocks' rules on 271 of 1,353 windows) pass as well. These stay open:
 
-* Setup misses by 342.1 ps at SS, and hold by 194.0 ps at SS and 166.5 ps at
-  FF, in both modes.
-* Port registers lie up to 147.0 ps from the mean clock arrival, and clock
-  pins see up to 220.6 ps of slew at TT against 60 ps.
-* Slew is over the limit at 583 pins at SS.
-* Static drop is 3.624% on VDD, and VSS was not analysed.
-* One router violation stands at port 0's data SRAM, and the equivalence and
-  RTL checks fail on the rewired tile scan inputs and the registers stored as
-  their complement.
+* Setup misses by 26.8 ps at SS (38 endpoints: the reset and dispatch
+  stages to clock gate copies' enables, the event counters' increments).
+* Hold misses by 6.0 ps at TT and 27.1 ps at FF (5 and 67 endpoints), the
+  listed ones all port 2's ingress to buffer registers, behind a gate copies'
+  clock net that the route drew 61 um longer than needed.
+* Slew is over the limit at 68 pins at SS, the gate copies' scan enables
+  behind one buffer.
 
-Flat timing of run top-10 spreads the clock over 214.5 ps across the array
-at SS, against 100 ps. Every SRAM timing and power figure, the top's Liberty
-views at every corner, the supply current and the drop are estimates, because
-the SRAMs have a typical-only Liberty view, read at every corner with 10%
-derates. The SRAM cells of the GDS are empty, so nothing inside the SRAMs was
-checked by DRC or LVS. No ATPG was run, and no capture mode is
-constrained beyond the functional one. The hand-off's Liberty views are not
-compared against the layout by the sign-off, and the SDC written at SS holds
-the reference register of that corner.
+Flat timing of run top-40g (``make flat-timing``) spreads the clock over
+134.1 ps across the array at SS and 127.4 ps at FF, against 100 ps, misses
+hold from the tiles to the top by 6.1 ps at FF (18 of 240 paths), and meets
+setup and hold on every tile-to-tile path at both corners. Every SRAM timing
+and power figure, the top's Liberty views at every corner, the supply current
+and the drop are estimates, because the SRAMs have a typical-only Liberty
+view, read at every corner with 10% derates. The SRAM cells of the GDS are
+empty, so nothing inside the SRAMs was checked by DRC or LVS. No ATPG was
+run, and no capture mode is constrained beyond the functional one. The
+hand-off's Liberty views are not compared against the layout by the
+sign-off, and the SDC written at SS holds the reference register of that
+corner.
 
 The top's Liberty views carry no arc on the 99 AXI4-Lite data and handshake
 pins, because their clock, ``axil_clk``, has no port of the block. The arcs
@@ -387,4 +397,5 @@ from ``s_axil_aclk`` to itself are not usable: one of them read -498 ps in
 one run and 831 ns in another from the same inputs. The AXI4-Lite interface
 must therefore be timed from the budgets and arrivals of section Clocks, or
 from the netlist and SPEF. Two of the 32 ``scan_out`` pins carry no arc
-either, which was not looked into.
+either (``scan_out[26]`` and ``[27]`` in run top-40g's views), which was not
+looked into.

@@ -473,7 +473,10 @@ at a peak of 28.7 GB; the finishing stage took 5 minutes.
    slack, hold SS / TT / FF        met / -21.5 (17) / -40.3 ps (348)     met / -6.0 (5) / -27.1 ps (67)
    electrical, slew over 0.32 ns   371 pins at SS, worst 0.662 ns        68 pins at SS, 69 at TT, 86 at FF,
                                                                          worst 0.430 ns; capacitance met
-   clocks, drc                     PASS                                  see below
+   clocks, port window             29.4 / 33.2 / 39.9 ps (SS/TT/FF)      29.9 / 34.5 / 41.1 ps, PASS
+   clocks, clock pin slew at TT    57.15 ps                              56.96 ps
+   drc                             PASS on 271 of 1,353 windows          PASS on the same windows, no marker
+                                                                         beyond the stock rules
    ==============================  ====================================  ====================================
 
 From sign-off's reports of run top-40g:
