@@ -518,3 +518,40 @@ Two trials on the same session, run to the global route only:
   global route rerouted them, port 2's leaf net at 82.1 um (the first route's
   detailed wire: 91.8 um), the north region 6 root at 135.7 um (124.2), the
   tile root at 171.0 um (164.0).
+
+Trial top-40j's route (the same session as run top-40g with the clock nets'
+fix, ``after40j``): 21 passes ended with one violation left (42,899 after
+the first; an M2 spacing between ``gen_port[11].u_buf.held_data[75]`` and
+port 11's data SRAM), so its layout would fail sign-off's routing check; it
+was finished for timing alone. Flat timing (``build/flat40j``) against run
+top-40g:
+
+.. table:: Flat timing of trial top-40j against run top-40g
+
+   ==============================  ====================  ====================
+   figure                          top-40g               top-40j
+   ==============================  ====================  ====================
+   setup, all, SS                  -26.8 ps (36)         -31.2 ps (42)
+   hold, all, FF                   -27.1 ps (99)         -27.7 ps (449)
+   hold, tile to spine, FF         -6.1 ps (18 of 240)   -20.3 ps (53 of 240)
+   clock spread, all, SS / FF      134.1 / 127.4 ps      119.3 / 113.4 ps
+   clock spread, tiles, SS         91.0 ps               69.4 ps
+   latest register, SS             port 2's              port 12's
+                                   ``held_data[100]``    ``holding[64]``
+   ==============================  ====================  ====================
+
+The rerouted clock nets came early, as the session had estimated them, but
+the misses moved rather than went: port 2's capture registers now meet hold,
+while its data SRAM's write inputs (28 of the 55 listed FF misses), the
+``u_bmax`` and egress registers behind the rerouted north region roots, and
+the tiles' outputs into the top (their tree's nets now shorter) miss. The
+session's repairs were made on the estimates of these nets, and what the
+route then drew differs from those by enough to move hold by up to about
+20 ps either way. Run top-40g stays the best whole result.
+
+Sign-off's timing group on trial top-40j: setup -31.2 ps at SS (44
+endpoints, ``u_dispatch.stage[2]`` to ``clk_gate_clone_2595``), hold -7.7 ps
+at TT (3) and -27.7 ps at FF (186, worst an egress FIFO row's scan input),
+slew at 90 pins at SS (worst 0.483 ns, the same repair buffer ``wire24398``).
+Against run top-40g (-26.8 ps, 38; -6.0, 5; -27.1, 67; 68 pins) it is worse in
+every figure but the clock spread.
