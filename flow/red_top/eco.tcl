@@ -5,16 +5,16 @@
 # to its divider at the fast corner too, so some buffers on clk to axil_clk paths are repairs of
 # misses that sign-off, one corner at a time, does not see.
 #
-# It runs in two rounds (RED_ECO_ROUND). The first reads the router's database (5_route_pre_eco.odb),
+# It runs in rounds (RED_ECO_ROUND). The first reads the router's database (5_route_pre_eco.odb),
 # repairs it, strips every signal wire and routes the whole top globally again; eco_route.tcl then
-# draws every wire again. The second reads that route (5_route_eco1.odb), repairs what its
-# sign-off-like extraction still shows, and sends only the nets that it changed back to the
-# routers: every other net keeps its wires, which the detailed router's incremental mode routes
-# around (its first three passes leave every net with wires alone).
+# draws every wire again. Each later round N reads the route of round N-1 (5_route_ecoN-1.odb),
+# repairs what its sign-off-like extraction still shows, and gives new guides only to the nets
+# that it changed (incremental global route); every other net keeps the guides along which the
+# previous route drew it, and eco_route.tcl draws every wire again from the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round [expr {[info exists ::env(RED_ECO_ROUND)] ? $::env(RED_ECO_ROUND) : 1}]
-if {$round ni {1 2}} {
-  error "eco: RED_ECO_ROUND is $round, not 1 or 2"
+if {![string is integer -strict $round] || $round < 1 || $round > 3} {
+  error "eco: RED_ECO_ROUND is $round, not 1, 2 or 3"
 }
 proc eco_default {name first second} {
   global round
@@ -23,9 +23,10 @@ proc eco_default {name first second} {
   }
   return [expr {$round == 1 ? $first : $second}]
 }
-load_design [expr {$round == 1 ? "5_route_pre_eco.odb" : "5_route_eco1.odb"}] 5_route.sdc
+set eco_input [expr {$round == 1 ? "5_route_pre_eco.odb" : "5_route_eco[expr {$round - 1}].odb"}]
+load_design $eco_input 5_route.sdc
 set block [ord::get_db_block]
-puts "eco: round $round"
+puts "eco: round $round, from $eco_input"
 # The fillers go before any parasitics are read: the ECO route's database has its fillers tied to
 # the supply nets, and their removal after the extraction left the estimator with invalid
 # parasitics, so that every repair stopped at once with EST-0104 (a trial on run top-39f).
@@ -44,6 +45,11 @@ source [file join $::env(TOP_FLOW) clock_wire.tcl]
 # well the global route left it with none (a trial, top-40i). Its guides are therefore cleared and
 # its loads disconnected while the incremental mode starts, and connected again after, so that the
 # global router takes its pins as moved.
+# The third round reads a route whose clock nets were drawn from those new guides, and times every
+# clock net on its wires: a clock net that a round estimates comes out of the route at another
+# length, and the repairs made against the estimate miss (trial top-40j, second round with the
+# detoured nets routed again: hold at FF -27.7 ps on 186 endpoints where run top-40g, which timed
+# its detoured nets on their wires, had 67).
 set rerouted_clocks {}
 if {$round == 2} {
   set growth_limit [expr {[info exists ::env(RED_ECO_CLOCK_GROWTH)] ? $::env(RED_ECO_CLOCK_GROWTH) : 10}]
@@ -76,7 +82,7 @@ if {$round == 2} {
   puts "eco: [llength $rerouted_clocks] of $compared clock nets routed again"
 }
 
-# In the second round the global router tracks the nets that the repairs change (its incremental
+# From the second round on the global router tracks the nets that the repairs change (its incremental
 # mode), with every detailed wire as its usage. Its settings are made here, where the incremental
 # mode starts, since its end routes with the settings of the start: the changed nets get the
 # router's pattern and monotonic routes only, with RED_ECO_GRT_ITERATIONS congestion rounds (0
@@ -86,12 +92,12 @@ if {$round == 2} {
 # after 17 minutes for 3,783 nets (50 rounds), and again after 15 minutes for 2,420 nets, where the
 # end's own 5 rounds did not apply; each time its rounds end with overflow, the router also takes
 # the non-default rule off one congested clock net and starts them again.
-if {$round == 2} {
+if {$round >= 2} {
   set grt_iterations [expr {[info exists ::env(RED_ECO_GRT_ITERATIONS)] ? $::env(RED_ECO_GRT_ITERATIONS) : 0}]
   grt::set_verbose 1
   grt::set_grid_origin 0 0
   grt::set_congestion_iterations $grt_iterations
-  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
+  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco${round}.rpt
   grt::set_congestion_report_iter_step 0
   grt::set_allow_congestion 1
   puts "eco: incremental global route starts, $grt_iterations congestion rounds"
@@ -420,14 +426,14 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_mas
   puts [format "eco: added %6d %s" $count $master]
 }
 
-# global route, second round
+# global route, second and third rounds
 # Only the changed nets and the detoured clock nets lose their wires, and the global router routes
 # them over the usage of every wire kept, with the settings made where its incremental mode began.
 # Allowing congestion keeps the reroute to those nets: without it, the router rips up and reroutes
 # every net through a crowded cell for up to 31 rounds, which would send untouched nets to the
 # detailed router too (the incremental route over run top-40's 17,240 changed nets had not ended
 # after about 50 minutes).
-if {$round == 2} {
+if {$round >= 2} {
   foreach net $rerouted_clocks {
     dict set touched [$net getName] $net
   }
@@ -463,7 +469,7 @@ if {$round == 2} {
       puts "eco: no global route length for [$net getName]: $message"
     }
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_6_eco2_grt.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_6_eco${round}_grt.odb
 } else {
 
   # global route, first round

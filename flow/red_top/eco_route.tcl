@@ -1,17 +1,17 @@
 # Detailed route of the timing ECO (make red_top-eco, after eco.tcl), in a session of its own.
 # It reads the ECO's database, whose nets have new guides from a whole global route (eco.tcl),
 # and writes 5_route.odb, which the finishing stage reads.
-# In the second round (RED_ECO_ROUND 2) it reads 5_6_eco2_grt.odb, where only the nets that the
-# second round changed have new guides, and every other net keeps the guides of the first round's
-# global route, along which the first round's route had drawn it. Its wires are stripped here too:
+# In a later round N (RED_ECO_ROUND 2 or 3) it reads 5_6_ecoN_grt.odb, where only the nets that
+# the round changed have new guides, and every other net keeps the guides along which the previous
+# round's route had drawn it. Its wires are stripped here too:
 # with them kept, the router's incremental mode (whose first three passes route only the nets
 # without wires) counted 1,113,196 violations at 20% of its first pass on run top-40g.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round [expr {[info exists ::env(RED_ECO_ROUND)] ? $::env(RED_ECO_ROUND) : 1}]
-if {$round ni {1 2}} {
-  error "eco: RED_ECO_ROUND is $round, not 1 or 2"
+if {![string is integer -strict $round] || $round < 1 || $round > 3} {
+  error "eco: RED_ECO_ROUND is $round, not 1, 2 or 3"
 }
-load_design [expr {$round == 1 ? "5_4_eco_grt.odb" : "5_6_eco2_grt.odb"}] 5_route.sdc
+load_design [expr {$round == 1 ? "5_4_eco_grt.odb" : "5_6_eco${round}_grt.odb"}] 5_route.sdc
 set block [ord::get_db_block]
 
 # Every signal net is drawn again from its guides, as on a fresh global route: eco.tcl strips the
@@ -56,7 +56,9 @@ if {[llength $unguided]} {
 }
 
 # routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set drc_report $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt
+file delete $drc_report
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 # The router can stop in its pin access with DRT-1231 on a pin of an untouched net, whose wires
@@ -75,6 +77,10 @@ proc eco_reroute_pins {pins} {
       lappend nets $net
     }
   }
+  eco_strip_nets $nets
+  return [llength $nets]
+}
+proc eco_strip_nets {nets} {
   global_route -start_incremental
   foreach net $nets {
     set wire [$net getWire]
@@ -101,6 +107,54 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: detailed route stopped on [llength $pins] pins without access: [lsort -unique $pins]"
   puts "eco: [eco_reroute_pins [lsort -unique $pins]] nets lose their wires, attempt [expr {$attempt + 1}]"
+}
+
+# Violations that the router's passes leave: the nets that the report names lose their wires and
+# get new guides, and the router draws them again around every other wire, twice at most. Trial
+# top-40j's route ended with one M2 spacing violation between port 11's data SRAM and the net
+# gen_port[11].u_buf.held_data[75] after 20 passes, the last 9 without change.
+proc eco_drc_nets {report} {
+  global block
+  if {![file exists $report]} {
+    error "eco: the router wrote no violation report ($report)"
+  }
+  set count 0
+  set nets [dict create]
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: net $name of the violation report not found"
+        }
+        if {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $in
+  return [list $count $nets]
+}
+for {set retry 0} {1} {incr retry} {
+  lassign [eco_drc_nets $drc_report] violations nets
+  puts "eco: the route leaves $violations violations, [dict size $nets] signal nets among their sources"
+  if {$violations == 0 || $retry >= 2 || [dict size $nets] == 0} {
+    break
+  }
+  puts "eco: nets routed again: [dict keys $nets]"
+  eco_strip_nets [dict values $nets]
+  log_cmd detailed_route {*}$route_args
+}
+if {$violations > 0} {
+  puts "eco: WARNING: $violations route violations left, listed in $drc_report"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

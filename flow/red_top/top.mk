@@ -81,8 +81,9 @@ red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 # The router's database is kept as the ECO's start (5_route_pre_eco.odb). Round 1: eco.tcl repairs
 # and writes 5_4_eco_grt.odb, and eco_route.tcl routes every signal wire again in a session of its
 # own. Round 2 (RED_ECO_ROUND=2) reads that route (5_route_eco1.odb) with the first route's clock
-# lengths (clock_lengths.tcl), repairs, and routes only the nets that it changed; its route is the
-# 5_route.odb that the finishing stage reads. A route newer than the ECO's stamp starts the ECO
+# lengths (clock_lengths.tcl), repairs, and gives new guides only to the nets that it changed; round 3
+# does the same on round 2's route (5_route_eco2.odb), with every clock net timed on its wires. Round
+# 3's route is the 5_route.odb that the finishing stage reads. A route newer than the ECO's stamp starts the ECO
 # again.
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
 
@@ -97,5 +98,8 @@ red_top-eco:
 	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco1.odb && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 RED_ECO_ROUND=2 && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco2_route RED_ECO_ROUND=2 && \
+	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco2.odb && \
+	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_8_eco3 RED_ECO_ROUND=3 && \
+	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco3_route RED_ECO_ROUND=3 && \
 	  touch $(RED_TOP_ECO_STAMP); \
 	fi
