@@ -13,8 +13,8 @@
 # previous route drew it, and eco_route.tcl draws every wire again from the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round [expr {[info exists ::env(RED_ECO_ROUND)] ? $::env(RED_ECO_ROUND) : 1}]
-if {![string is integer -strict $round] || $round < 1 || $round > 3} {
-  error "eco: RED_ECO_ROUND is $round, not 1, 2 or 3"
+if {![string is integer -strict $round] || $round < 1} {
+  error "eco: RED_ECO_ROUND is $round, not a round number"
 }
 proc eco_default {name first second} {
   global round

@@ -1,15 +1,15 @@
 # Detailed route of the timing ECO (make red_top-eco, after eco.tcl), in a session of its own.
 # It reads the ECO's database, whose nets have new guides from a whole global route (eco.tcl),
 # and writes 5_route.odb, which the finishing stage reads.
-# In a later round N (RED_ECO_ROUND 2 or 3) it reads 5_6_ecoN_grt.odb, where only the nets that
+# In a later round N (RED_ECO_ROUND 2 and on) it reads 5_6_ecoN_grt.odb, where only the nets that
 # the round changed have new guides, and every other net keeps the guides along which the previous
 # round's route had drawn it. Its wires are stripped here too:
 # with them kept, the router's incremental mode (whose first three passes route only the nets
 # without wires) counted 1,113,196 violations at 20% of its first pass on run top-40g.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round [expr {[info exists ::env(RED_ECO_ROUND)] ? $::env(RED_ECO_ROUND) : 1}]
-if {![string is integer -strict $round] || $round < 1 || $round > 3} {
-  error "eco: RED_ECO_ROUND is $round, not 1, 2 or 3"
+if {![string is integer -strict $round] || $round < 1} {
+  error "eco: RED_ECO_ROUND is $round, not a round number"
 }
 load_design [expr {$round == 1 ? "5_4_eco_grt.odb" : "5_6_eco${round}_grt.odb"}] 5_route.sdc
 set block [ord::get_db_block]

@@ -83,9 +83,11 @@ red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 # own. Round 2 (RED_ECO_ROUND=2) reads that route (5_route_eco1.odb) with the first route's clock
 # lengths (clock_lengths.tcl), repairs, and gives new guides only to the nets that it changed; round 3
 # does the same on round 2's route (5_route_eco2.odb), with every clock net timed on its wires. Round
-# 3's route is the 5_route.odb that the finishing stage reads. A route newer than the ECO's stamp starts the ECO
+# 3's route is the 5_route.odb that the finishing stage reads. RED_TOP_ECO_ROUNDS sets the number of
+# rounds (at least 2). A route newer than the ECO's stamp starts the ECO
 # again.
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
+RED_TOP_ECO_ROUNDS ?= 3
 
 .PHONY: red_top-eco
 red_top-eco:
@@ -95,11 +97,10 @@ red_top-eco:
 	    openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/clock_lengths.tcl && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco1.odb && \
-	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 RED_ECO_ROUND=2 && \
-	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco2_route RED_ECO_ROUND=2 && \
-	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco2.odb && \
-	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_8_eco3 RED_ECO_ROUND=3 && \
-	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco3_route RED_ECO_ROUND=3 && \
+	  for round in $$(seq 2 $(RED_TOP_ECO_ROUNDS)); do \
+	    cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco$$((round - 1)).odb && \
+	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco$$round RED_ECO_ROUND=$$round && \
+	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco$${round}_route RED_ECO_ROUND=$$round || exit 1; \
+	  done && \
 	  touch $(RED_TOP_ECO_STAMP); \
 	fi
