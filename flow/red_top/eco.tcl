@@ -33,6 +33,35 @@ puts "eco: round $round, from $eco_input"
 remove_fillers
 source [file join $::env(TOP_FLOW) clock_wire.tcl]
 
+# From the second round on the global router tracks the nets that the repairs change (its incremental
+# mode), with every detailed wire as its usage. Its settings are made here, where the incremental
+# mode starts, since its end routes with the settings of the start: the changed nets get the
+# router's pattern and monotonic routes only, with RED_ECO_GRT_ITERATIONS congestion rounds (0
+# unless set; global_route itself takes no 0), and the detailed router resolves what crowding is
+# left. The detailed wires fill many cells beyond the global router's own capacity, so its
+# congestion rounds cannot end the overflow: on run top-40f's second round they were still running
+# after 17 minutes for 3,783 nets (50 rounds), and again after 15 minutes for 2,420 nets, where the
+# end's own 5 rounds did not apply; each time its rounds end with overflow, the router also takes
+# the non-default rule off one congested clock net and starts them again.
+proc eco_grt_start {} {
+  global round
+  set grt_iterations [expr {[info exists ::env(RED_ECO_GRT_ITERATIONS)] ? $::env(RED_ECO_GRT_ITERATIONS) : 0}]
+  grt::set_verbose 1
+  grt::set_grid_origin 0 0
+  grt::set_congestion_iterations $grt_iterations
+  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco${round}.rpt
+  grt::set_congestion_report_iter_step 0
+  grt::set_allow_congestion 1
+  puts "eco: incremental global route starts, $grt_iterations congestion rounds"
+  grt::start_incremental
+}
+# With RED_ECO_CLOCK_REGUIDE at 0 (unless set) the incremental mode starts here, before the
+# detoured clock nets lose their wires, as in run top-40g; with 1 it starts after, as below.
+set reguide [expr {[info exists ::env(RED_ECO_CLOCK_REGUIDE)] && $::env(RED_ECO_CLOCK_REGUIDE)}]
+if {$round >= 2 && !$reguide} {
+  eco_grt_start
+}
+
 # Clock nets that the first round's route drew longer than the router's first route did (second
 # round only). The first round strips every wire, and on run top-40f its route drew the clock net
 # to port 2's gate copies over 153.0 um where the first route had taken 91.8 um: 104 ps from the
@@ -42,9 +71,10 @@ source [file join $::env(TOP_FLOW) clock_wire.tcl]
 # the placement estimate, and it is routed again with the changed nets. The incremental global
 # route reroutes a net only where its pins moved: in run top-40g the route drew each of these nets
 # again along its old guides to within 0.1 um of its old length, and with its guides cleared as
-# well the global route left it with none (a trial, top-40i). Its guides are therefore cleared and
-# its loads disconnected while the incremental mode starts, and connected again after, so that the
-# global router takes its pins as moved.
+# well the global route left it with none (a trial, top-40i). With RED_ECO_CLOCK_REGUIDE at 1 its
+# guides are therefore cleared and its loads disconnected while the incremental mode starts, and
+# connected again after, so that the global router takes its pins as moved (trial top-40j: port 2's
+# gate copies' net came out at 82.1 um, but sign-off's timing was worse than run top-40g's, below).
 # The third round reads a route whose clock nets were drawn from those new guides, and times every
 # clock net on its wires: a clock net that a round estimates comes out of the route at another
 # length, and the repairs made against the estimate miss (trial top-40j, second round with the
@@ -75,32 +105,16 @@ if {$round == 2} {
     if {$now - $first > $growth_limit} {
       puts [format "eco: clock net %s routed %.1f um, %.1f um in the first route: routed again" [$net getName] $now $first]
       odb::dbWire_destroy [$net getWire]
-      $net clearGuides
+      if {$reguide} {
+        $net clearGuides
+      }
       lappend rerouted_clocks $net
     }
   }
   puts "eco: [llength $rerouted_clocks] of $compared clock nets routed again"
 }
 
-# From the second round on the global router tracks the nets that the repairs change (its incremental
-# mode), with every detailed wire as its usage. Its settings are made here, where the incremental
-# mode starts, since its end routes with the settings of the start: the changed nets get the
-# router's pattern and monotonic routes only, with RED_ECO_GRT_ITERATIONS congestion rounds (0
-# unless set; global_route itself takes no 0), and the detailed router resolves what crowding is
-# left. The detailed wires fill many cells beyond the global router's own capacity, so its
-# congestion rounds cannot end the overflow: on run top-40f's second round they were still running
-# after 17 minutes for 3,783 nets (50 rounds), and again after 15 minutes for 2,420 nets, where the
-# end's own 5 rounds did not apply; each time its rounds end with overflow, the router also takes
-# the non-default rule off one congested clock net and starts them again.
-if {$round >= 2} {
-  set grt_iterations [expr {[info exists ::env(RED_ECO_GRT_ITERATIONS)] ? $::env(RED_ECO_GRT_ITERATIONS) : 0}]
-  grt::set_verbose 1
-  grt::set_grid_origin 0 0
-  grt::set_congestion_iterations $grt_iterations
-  grt::set_congestion_report_file $::env(REPORTS_DIR)/congestion_eco${round}.rpt
-  grt::set_congestion_report_iter_step 0
-  grt::set_allow_congestion 1
-  puts "eco: incremental global route starts, $grt_iterations congestion rounds"
+if {$round >= 2 && $reguide} {
   set held_loads {}
   foreach net $rerouted_clocks {
     foreach iterm [$net getITerms] {
@@ -110,7 +124,7 @@ if {$round >= 2} {
       }
     }
   }
-  grt::start_incremental
+  eco_grt_start
   foreach {iterm net} $held_loads {
     $iterm connect $net
   }

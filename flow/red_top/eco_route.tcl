@@ -109,10 +109,15 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: [eco_reroute_pins [lsort -unique $pins]] nets lose their wires, attempt [expr {$attempt + 1}]"
 }
 
-# Violations that the router's passes leave: the nets that the report names lose their wires and
-# get new guides, and the router draws them again around every other wire, twice at most. Trial
-# top-40j's route ended with one M2 spacing violation between port 11's data SRAM and the net
-# gen_port[11].u_buf.held_data[75] after 20 passes, the last 9 without change.
+# Violations that the router's passes leave are counted from its report, and the route is written
+# (5_route.odb) before anything else is tried. With RED_ECO_ROUTE_RETRIES above 0 (0 unless set)
+# the nets that the report names then lose their wires and get new guides, and the router draws
+# them again around every other wire, that many times at most. Trial top-40j's route ended with one
+# M2 spacing violation between port 11's data SRAM and the net gen_port[11].u_buf.held_data[75]
+# after 20 passes, the last 9 without change. Run top-40k's third round ended with 37 violations on
+# 28 nets beside port 2's data SRAM; the router's incremental mode then passed over the whole die
+# again, 10 minutes a pass, and counted 348 violations after its first pass and 199 at 70% of its
+# second, where it was stopped. The retry stays off until it can be held to the nets' own region.
 proc eco_drc_nets {report} {
   global block
   if {![file exists $report]} {
@@ -143,11 +148,21 @@ proc eco_drc_nets {report} {
   close $in
   return [list $count $nets]
 }
+set retries [expr {[info exists ::env(RED_ECO_ROUTE_RETRIES)] ? $::env(RED_ECO_ROUTE_RETRIES) : 0}]
+proc eco_write_route {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
 for {set retry 0} {1} {incr retry} {
   lassign [eco_drc_nets $drc_report] violations nets
   puts "eco: the route leaves $violations violations, [dict size $nets] signal nets among their sources"
-  if {$violations == 0 || $retry >= 2 || [dict size $nets] == 0} {
+  if {$violations == 0 || $retry >= $retries || [dict size $nets] == 0} {
     break
+  }
+  if {$retry == 0} {
+    # the route as the passes left it, in case the retry does not end
+    orfs_write_db $::env(RESULTS_DIR)/5_route_eco${round}_passes.odb
   }
   puts "eco: nets routed again: [dict keys $nets]"
   eco_strip_nets [dict values $nets]
@@ -156,7 +171,4 @@ for {set retry 0} {1} {incr retry} {
 if {$violations > 0} {
   puts "eco: WARNING: $violations route violations left, listed in $drc_report"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_write_route

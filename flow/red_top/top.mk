@@ -81,13 +81,14 @@ red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 # The router's database is kept as the ECO's start (5_route_pre_eco.odb). Round 1: eco.tcl repairs
 # and writes 5_4_eco_grt.odb, and eco_route.tcl routes every signal wire again in a session of its
 # own. Round 2 (RED_ECO_ROUND=2) reads that route (5_route_eco1.odb) with the first route's clock
-# lengths (clock_lengths.tcl), repairs, and gives new guides only to the nets that it changed; round 3
-# does the same on round 2's route (5_route_eco2.odb), with every clock net timed on its wires. Round
-# 3's route is the 5_route.odb that the finishing stage reads. RED_TOP_ECO_ROUNDS sets the number of
-# rounds (at least 2). A route newer than the ECO's stamp starts the ECO
-# again.
+# lengths (clock_lengths.tcl), repairs, and gives new guides only to the nets that it changed; a
+# round 3 does the same on round 2's route (5_route_eco2.odb), with every clock net timed on its
+# wires. The last round's route is the 5_route.odb that the finishing stage reads.
+# RED_TOP_ECO_ROUNDS sets the number of rounds (at least 2; 2 unless set, as in run top-40g, the
+# released build: run top-40k's third round ended its route with 37 violations beside port 2's data
+# SRAM). A route newer than the ECO's stamp starts the ECO again.
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
-RED_TOP_ECO_ROUNDS ?= 3
+RED_TOP_ECO_ROUNDS ?= 2
 
 .PHONY: red_top-eco
 red_top-eco:
