@@ -555,3 +555,64 @@ at TT (3) and -27.7 ps at FF (186, worst an egress FIFO row's scan input),
 slew at 90 pins at SS (worst 0.483 ns, the same repair buffer ``wire24398``).
 Against run top-40g (-26.8 ps, 38; -6.0, 5; -27.1, 67; 68 pins) it is worse in
 every figure but the clock spread.
+
+Run top-40k: a third ECO round
+------------------------------
+
+Commit 2e938b8 (``eco.tcl`` and ``eco_route.tcl`` with ``RED_ECO_ROUND=3``,
+run stage by stage in run top-40's folder). The third round reads trial top-40j's route, whose clock nets
+the second round had rerouted from new guides, and times every clock net on
+its wires (no clock net is rerouted in this round).
+
+- The session (4 threads, 4 minutes to its global route) read setup -31.2 ps
+  at SS, the figure of trial top-40j's sign-off. Slew repair: 113 slew
+  misses, 18 buffers; hold repair: 345 endpoints, 173 buffers, then the SRAM
+  inputs, 196 endpoints, 234 buffers; setup repair: 117 endpoints, 4 buffers,
+  22 cells resized (16 Vt swaps), 14 pin swaps, ending at 0.0 ps short of its
+  10 ps margin (RSZ-0062). 568 cells added (546 BUFx2), 1,174 nets changed,
+  606 of them lost their wires; legalization moved 118 of 577 free cells by
+  more than 10 um. The incremental global route took 1 s.
+- Its detailed route (14 threads) ended its 21 passes with 37 violations on
+  28 nets (44,707 after the first pass, 313 after the 10th, 80 after the
+  17th, 650 after the 18th, 37 after the 21st), most of them the write data
+  inputs of port 2's data SRAM and the hold buffers in front of them, in
+  1 h 31 min. Run top-40g's route had ended clean after 13 passes.
+- ``eco_route.tcl`` then stripped the 28 nets and routed again in the
+  router's incremental mode. That mode passed over the whole die again, about
+  10 minutes a pass, and counted 348 violations after its first pass and 199
+  at 70% of its second. It was stopped at 20:56 with no database written, to
+  free the machine for run top-40g's whole sign-off.
+
+So the third round was not judged by sign-off. Its session repaired hold at
+the SRAM inputs with 234 more buffers, most at port 2's data SRAM, whose pin
+side was already the most crowded part of run top-40g's route. Since then the
+route stage writes its database before any retry and retries only with
+``RED_ECO_ROUTE_RETRIES`` above 0, and the flow's defaults are run top-40g's
+again (two rounds, ``RED_ECO_CLOCK_REGUIDE`` 0), commit 153743c.
+
+The tiles' own power at the top
+-------------------------------
+
+The tile's GDS had been merged again after run tile-5's sign-off, so that the
+top's ``levels`` check found no tile run on that GDS, and the power check gave
+the 16 tile instances no power. ``signoff run signoff/red_tile.toml
+--release`` at commit 2ade6f2 (the tile as built in run tile-5) gave SIGNOFF
+PASS with the release bars, 28 checks passed (power 8.4843 mW, setup +32.6 ps,
+hold +5.9 ps). Sign-off's power, ir and levels on run top-40g then count each
+tile with its own run's power:
+
+.. table:: Power and drop of run top-40g, with and without the tiles' power
+
+   ==============================  ====================  ====================
+   figure                          tiles not counted     tiles counted
+   ==============================  ====================  ====================
+   power at TT, workload           232.1 mW              367.9 mW
+   drop, VSS                       2.116%, 14.8 mV       2.122%, 14.9 mV
+   drop, VDD                       2.039%, 14.3 mV       2.044%, 14.3 mV
+   levels                          not run               PASS
+   ==============================  ====================  ====================
+
+The worst points stay at the same SRAMs (ports 1 and 12, sideband) in the
+spine, where the tiles' current adds 0.006 and 0.005 points. The tiles lie
+under bumps of their own (``doc/integration.rst``, bumps); where the drop
+inside the tiles' reach of the top grid peaks was not read.
