@@ -272,7 +272,7 @@ The block has one supply, VDD, with ground VSS, at the corners' voltages of
 0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C). It has no power
 switch and no retention.
 
-.. table:: Power at full load, TT, bench run workload (run top-40g sign-off)
+.. table:: Power at full load, TT, bench run workload (run top-40g sign-off, tiles counted)
 
    ======================================================  ==========  =========
    part                                                    power       estimate
@@ -280,17 +280,18 @@ switch and no retention.
    standard cells of the top                               82.3 mW
    32 SRAMs, their typical view and the specification's    149.8 mW    yes
    3.0 and 0.6 mW per macro
-   the top as the sign-off's power check counts it         232.1 mW    yes
-   16 tiles, 8.48 mW each (run tile-5's sign-off)          135.7 mW
-   total                                                   367.9 mW    yes
+   16 tiles, 8.4843 mW each (the tile's own sign-off)      135.7 mW
+   total, as the sign-off's power check counts it          367.9 mW    yes
    supply current, VDD and VSS each                        526 mA      yes
    ======================================================  ==========  =========
 
 The current is the total divided by 0.70 V. The sign-off computes power at TT
-only, so no SS or FF figure exists. The top's parts come from the sign-off's
-power of each instance (its ``instances.tsv``), which gives the tile
-instances no power of their own in the groups that run top-40g was signed
-off in; the tiles' row is their own sign-off's figure, added here.
+only, so no SS or FF figure exists. The parts come from the sign-off's power
+of each instance (its ``instances.tsv``); each tile instance counts at the
+power of the tile's own sign-off run on the same GDS (its ``levels`` check,
+run tile-5's build signed off again with the release bars at commit
+2ade6f2). Run top-40g's earlier sign-off groups ran without that check and
+gave the tiles no power (232.1 mW).
 
 Between collective phases the engine stays clocked and empty. With the
 activity of bench runs idle and workload, on the routed netlists and
@@ -319,12 +320,10 @@ The 99 bumps form an array of 9 columns and 11 rows on a 37.8 um pitch,
 centred on the die, with VDD and VSS alternating along every row and column,
 so that each rail has a bump within 13 um of every edge. It replaces the
 50 um grid of run top-10. Run tile-5 dropped 0.24% inside the tile. Run
-top-40g's sign-off drops 2.116% on VSS (14.8 mV at port 1's 64x21 SRAM) and
-2.039% on VDD (14.3 mV at port 12's), within the top's 2.5%. Both rest on the
-SRAMs' estimated power, and on the power that the sign-off's check counts
-for the top, which gives the tiles' own cells none (above); how much of the
-tiles' 135.7 mW the top's grid then leaves out of its drop was not
-analysed.
+top-40g's sign-off, with the tiles' power counted, drops 2.122% on VSS
+(14.9 mV at port 1's 64x21 SRAM) and 2.044% on VDD (14.3 mV at port 12's),
+within the top's 2.5%; without the tiles' power it read 2.116% and 2.039%.
+Both rest on the SRAMs' estimated power.
 
 Scan
 ----

@@ -27,15 +27,15 @@ red_top,bench_ingress_to_egress_cycles,30
 red_top,bench_ingress_to_egress_max_cycles,30
 red_top,bench_workload_end_ns,839.5
 red_top,bench_workload_start_ns,79.5
-red_top,cell_area_um2,13446.2
+red_top,cell_area_um2,14100.3
 red_top,core_area_um2,132266
 red_top,die_area_um2,132266
-red_top,excepted_endpoints,0
-red_top,exceptions,2
-red_top,hold_slack_ns,-0.193963
+red_top,excepted_endpoints,64
+red_top,exceptions,4
+red_top,hold_slack_ns,-0.027107
 red_top,period_ns,1
-red_top,power_mw,371.505
-red_top,setup_slack_ns,-0.342122
-red_top,synth_cells,47727
-red_top,timed_endpoints,91600
-red_top,wire_length_um,1.55624e+06
+red_top,power_mw,367.893
+red_top,setup_slack_ns,-0.026784
+red_top,synth_cells,55380
+red_top,timed_endpoints,97126
+red_top,wire_length_um,1.58822e+06
