@@ -556,14 +556,19 @@ the ``clk`` pin to the mean arrival at the port registers, is a requirement
 handed to switch integration. It is given for each corner from the built
 clock tree.
 
-.. table:: Clock insertion at the port registers
+.. table:: Clock insertion at the port registers (run top-40g, the release 1.0 build)
 
    ========================  ===================================
-   corner                    insertion delay
+   corner                    insertion delay, mean of 2,578
    ========================  ===================================
-   SS, 0.63 V, 100 C         from the routed top, see runs/
-   FF                        from the routed top, see runs/
+   SS, 0.63 V, 100 C         620.9 ps (606.2 to 664.1 ps)
+   TT, 0.70 V, 25 C          482.6 ps (459.4 to 520.3 ps)
+   FF, 0.77 V, 0 C           401.1 ps (370.4 to 436.7 ps)
    ========================  ===================================
+
+The figures are ``make handoff``'s on the routed database, one corner a
+session, with ``clk`` an ideal edge at the pin (``doc/integration.rst``,
+Clocks, which also gives the means over every register).
 
 Resets
 ------
