@@ -71,8 +71,9 @@ The project's own checks on the released top (run top-40g,
 ``runs/top-40.rst``): hold buffers 7.60% of cell area, SLVT 1.8%,
 feedthrough pairs and channels pass, the scan shift simulation of all 32
 chains passes, idle power ratio 12.64%. The SRAM read to ``egr_valid``
-(``make latency``, 23 cycles against 28) was measured on the RTL at commit
-1f7accb, not on the released netlists. Flat timing misses: register clock spread 134.1 ps at SS and 127.4 ps
+(``make latency``, 23 cycles against 28 in all 400 blocks) was measured on
+the release's RTL by ``make check`` on a clean clone of dc73905, not on the
+released netlists. Flat timing misses: register clock spread 134.1 ps at SS and 127.4 ps
 at FF against 100 ps, setup -26.8 ps at SS, hold -27.1 ps at FF, tile to
 spine hold -6.1 ps at FF; tile-to-tile paths meet setup and hold at both
 corners.
