@@ -616,3 +616,56 @@ The worst points stay at the same SRAMs (ports 1 and 12, sideband) in the
 spine, where the tiles' current adds 0.006 and 0.005 points. The tiles lie
 under bumps of their own (``doc/integration.rst``, bumps); where the drop
 inside the tiles' reach of the top grid peaks was not read.
+
+Run top-40l: a third ECO round on run top-40g's route
+-----------------------------------------------------
+
+Commit 153743c (``RED_ECO_ROUND=3`` on ``5_route_eco2.odb`` = run top-40g's
+route; the flow's ``RED_TOP_ECO_ROUNDS=3`` does the same). Its session times
+every clock net on run top-40g's wires, the detoured net at port 2 included.
+
+- The session (4 threads, 4 minutes) read setup -26.8 ps at SS, sign-off's
+  figure for run top-40g. Slew repair: 117 misses, 16 buffers; hold repair:
+  113 endpoints, 12 buffers, then the SRAM inputs, 29 endpoints, 29 buffers
+  (the fast corner's worst before that pass was -2.3 ps); setup repair: 84
+  endpoints, 4 buffers, 34 cells resized (28 Vt swaps), 14 pin swaps, ending
+  at 0.0 ps short of its 10 ps margin. 198 cells added (178 BUFx2), 438 nets
+  changed, 240 of them lost their wires; legalization moved 89 of 206 free
+  cells by more than 10 um.
+- Its detailed route (14 threads) reached no violation after its 13th pass
+  (43,860, 9,209, 8,017, 674, 311, 196, 185, 161, 126, 52, 21, 21, 0) in
+  1 h 4 min; the finishing stage took 5 minutes.
+
+.. table:: Run top-40l against run top-40g (sign-off's timing group; flat timing)
+
+   ==============================  ====================================  ====================================
+   figure                          top-40g                               top-40l
+   ==============================  ====================================  ====================================
+   setup at SS                     -26.8 ps, 38 endpoints                -23.3 ps, 7 endpoints
+   hold SS / TT / FF               met / -6.0 (5) / -27.1 ps (67)        met / met / -4.2 ps (4)
+   slew over 0.32 ns, SS           68 pins, worst 0.430 ns               99 pins, worst 0.456 ns
+   flat: setup all, SS             -26.8 ps (36)                         -23.3 ps (7)
+   flat: hold all, FF              -27.1 ps (99)                         -4.7 ps (14)
+   flat: tile to spine hold, FF    -6.1 ps (18 of 240)                   -4.7 ps (10 of 240)
+   flat: clock spread, SS / FF     134.1 / 127.4 ps                      135.6 / 129.2 ps
+   hold buffers, SLVT              7.60%, 1.8%                           7.68%, 1.8%
+   ==============================  ====================================  ====================================
+
+Tile-to-tile paths meet setup and hold at both corners; feedthrough pairs and
+channels pass. The setup misses left are the event counters
+(``u_regs.event_q[28]`` to ``increment[8]``, -23.3 ps), an ingress sideband
+input (``ing_side[198]``, -11.2 ps) and the egress read pointer (-5.7 ps);
+the reset and dispatch stages to the gate copies' enables now meet. The hold
+misses at FF are port 2's ``beat_data`` to ``held_data`` behind the detoured
+clock net, whose wires this round kept.
+
+The slew misses all lie on one net, ``net33695``: a BUFx24 (``wire33695``,
+built by an earlier round's long-wire repair) drives the scan enables of 81
+gate copies across the spine and the buffer ``wire24398``, and its far pins
+see 0.456 ns at SS. The session's slew repair, which found 117 other misses,
+left this net as it was, with ``scan_en`` free in the flow's constraints
+(``RED_SCAN_ENABLE_FREE``); why it was not rebuffered was not found.
+
+Run top-40l was not signed off in whole. It is better than run top-40g in
+setup and hold, worse in slew; release 1.0 stays on run top-40g, whose whole
+run was made, and the flow's default stays two rounds.
