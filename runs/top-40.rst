@@ -666,6 +666,9 @@ see 0.456 ns at SS. The session's slew repair, which found 117 other misses,
 left this net as it was, with ``scan_en`` free in the flow's constraints
 (``RED_SCAN_ENABLE_FREE``); why it was not rebuffered was not found.
 
-Run top-40l was not signed off in whole. It is better than run top-40g in
+Of sign-off's timing group on run top-40l, corners, parasitics, slack and
+electrical ended (the figures above); sdc, constrained and exceptions were
+stopped unfinished at the end of the session. Run top-40l was not signed off
+in whole. It is better than run top-40g in
 setup and hold, worse in slew; release 1.0 stays on run top-40g, whose whole
 run was made, and the flow's default stays two rounds.
