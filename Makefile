@@ -53,6 +53,7 @@ early-tile: tile-placed
 early-top: tile-placed
 	test -f build/red_tile/views/red_tile_typ.lib || $(MAKE) -j 1 red_tile-views RED_TILE_VIEW_STAGE=3_3_place_gp
 	$(MAKE) -j 1 red_top-synth
+	$(MAKE) -j 1 red_top-reset-selftest
 	signoff run signoff/red_top.toml --early $(RED_TOP_SYNTH_V) --out build/signoff/early_red_top -j 6
 
 early: early-tile early-top

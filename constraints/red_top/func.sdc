@@ -45,9 +45,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set core_outside [at_mean_arrival clk]
-# The AXI4-Lite ports count from the registers behind the divider, whose gate also drives the
-# forwarded clock: s_axil_aclk reaches no register of its own to measure.
-set axil_outside [at_mean_arrival axil_clk]
+# The AXI4-Lite master is clocked by s_axil_aclk as it leaves the block, so the AXI4-Lite port
+# budgets count from that pin: against the generated clock on the port, whose propagated latency
+# is the arrival at the pin (doc/plan.rst, Port budgets). OpenSTA refuses a delay on the clock's
+# own port against that clock, so that port's budget names the pin as the reference pin of
+# axil_clk once the tree is built (before it, the clocks are ideal and the two edges are one).
+set axil_outside [list -clock s_axil_aclk]
+set axil_clock_port [list -clock axil_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  lappend axil_clock_port -reference_pin [get_ports s_axil_aclk]
+}
 
 # ingress
 set ingress_inputs [get_ports {ing_valid[*] ing_data[*] ing_side[*]}]
@@ -106,5 +113,5 @@ set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
 # The forwarded clock is no data and no path ends at its port. It carries the interface's output
 # budget only so that every output port has one.
-set_output_delay {*}$axil_outside -max 800 [get_ports s_axil_aclk]
-set_output_delay {*}$axil_outside -min 0 [get_ports s_axil_aclk]
+set_output_delay {*}$axil_clock_port -max 800 [get_ports s_axil_aclk]
+set_output_delay {*}$axil_clock_port -min 0 [get_ports s_axil_aclk]

@@ -46,8 +46,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set core_outside [at_mean_arrival clk]
-# counted from the registers behind the divider, as in the functional constraints
-set axil_outside [at_mean_arrival axil_clk]
+# counted from the s_axil_aclk pin, as in the functional constraints
+set axil_outside [list -clock s_axil_aclk]
+set axil_clock_port [list -clock axil_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  lappend axil_clock_port -reference_pin [get_ports s_axil_aclk]
+}
 
 # core ports
 set core_inputs [get_ports {ing_valid[*] ing_data[*] ing_side[*] egr_ready rst_n scan_en scan_in[*]}]
@@ -62,8 +66,10 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set axil_inputs [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*]
                             s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
-                             s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] s_axil_aclk}]
+                             s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set_input_delay {*}$axil_outside -max 4000 $axil_inputs
 set_input_delay {*}$axil_outside -min 0 $axil_inputs
 set_output_delay {*}$axil_outside -max 4000 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
+set_output_delay {*}$axil_clock_port -max 4000 [get_ports s_axil_aclk]
+set_output_delay {*}$axil_clock_port -min 0 [get_ports s_axil_aclk]

@@ -28,8 +28,11 @@ proc abc {args} {
   yosys abc {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] $script]
 }
 
-# The 16 tile reset registers are equal, and opt_merge would leave one to drive every tile.
-# They are marked keep right after proc, on the first synth call, so that each tile gets its own.
+# The reset registers are equal to others: opt_merge would leave one register to drive the spine
+# and every tile, and merge the input stage with axil_regs' own sample of the pin. The input
+# stage, the spine's register, the 16 tile registers and axil_regs' sample are marked keep right
+# after proc, on the first synth call, so that each stays a register of its own (doc/plan.rst,
+# Resets).
 # Unpacked arrays that the front end reads as memories are mapped to flip-flops at the same
 # point. The memory pass would widen them first (u_align.distance_q to two words of 104 bits),
 # and the flip-flops would then lose the RTL's names, by which the rtl check pairs registers.
@@ -38,8 +41,11 @@ proc synth {args} {
     yosys proc
     yosys memory_collect
     yosys memory_map
-    yosys setattr -set keep 1 reset_ctrl*/w:tile_rst_n %ci1 reset_ctrl*/t:\$dff %i
-    yosys select -assert-count 16 reset_ctrl*/a:keep reset_ctrl*/t:\$dff %i
+    yosys setattr -set keep 1 reset_ctrl*/w:tile_rst_n reset_ctrl*/w:spine_rst_n %u reset_ctrl*/w:input_rst_n %u \
+      %ci1 reset_ctrl*/t:\$dff %i
+    yosys setattr -set keep 1 axil_regs*/w:reset_pin_held %ci1 axil_regs*/t:\$dff %i
+    yosys select -assert-count 18 reset_ctrl*/a:keep reset_ctrl*/t:\$dff %i
+    yosys select -assert-count 1 axil_regs*/a:keep axil_regs*/t:\$dff %i
   }
   yosys synth {*}$args
 }

@@ -16,8 +16,17 @@ RED_TOP_FLOW = mkdir -p $(RED_TOP_WORK) && cd $(RED_TOP_WORK) && \
 
 .PHONY: red_top-synth red_top-floorplan red_top-place red_top-cts red_top-route red_top-final red_top-place-timing red_top-congestion red_top-images red_top-clean
 
+# the synthesized netlist keeps the spine's reset register apart from the 16 tiles' (reset_check.py)
+RED_TOP_CHECK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
+
 red_top-synth:
 	$(RED_TOP_FLOW) synth
+	python3 $(RED_TOP_ROOT)/flow/red_top/reset_check.py $(RED_TOP_RESULTS)/1_2_yosys.v $(RED_TOP_CHECK_LIBS)
+
+# the same check on a netlist whose tile 0 reset is moved onto the spine register, which must fail
+.PHONY: red_top-reset-selftest
+red_top-reset-selftest:
+	python3 $(RED_TOP_ROOT)/flow/red_top/reset_check.py --selftest $(RED_TOP_RESULTS)/1_2_yosys.v $(RED_TOP_CHECK_LIBS)
 
 red_top-floorplan:
 	$(RED_TOP_FLOW) floorplan
@@ -116,3 +125,15 @@ red_top-eco:
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply && \
 	  touch $(RED_TOP_ECO_STAMP); \
 	fi
+
+# worst AXI4-Lite port slack of a stage, counted from the s_axil_aclk pin, at SS and at FF
+AXIL_STAGE ?= 6_final
+AXIL_SDC ?= $(RED_TOP_ROOT)/constraints/red_top/func.sdc
+
+.PHONY: red_top-axil-slack
+red_top-axil-slack:
+	for corner in slow fast; do \
+	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/axil_slack.tcl RUN_LOG_NAME_STEM=axil_slack_$(AXIL_STAGE)_$$corner \
+	    CORNERS=$$corner AXIL_STAGE=$(AXIL_STAGE) AXIL_SDC=$(AXIL_SDC) || exit 1; \
+	done
+	grep -h "^axil_slack:" $(RED_TOP_WORK)/logs/asap7/red_top/base/axil_slack_$(AXIL_STAGE)_*.log
