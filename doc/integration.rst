@@ -181,10 +181,14 @@ over), and the ``axil_clk`` port registers within 33.1 ps.
    ``rst_n``                                          func   clk        500 / 0 ps
    ``scan_en``, ``scan_in``                           func   clk        0 / 0 ps
    ``scan_out``                                       func   clk                           0 / 0 ps
-   ``s_axil_*`` inputs                                func   axil_clk   800 / 0 ps
-   ``s_axil_*`` outputs, ``s_axil_aclk``              func   axil_clk                      800 / 0 ps
+   ``s_axil_*`` inputs                                func   aclk pin   800 / 0 ps
+   ``s_axil_*`` outputs, ``s_axil_aclk``              func   aclk pin                      800 / 0 ps
    every port                                         shift  clk        4,000 / 0 ps       4,000 / 0 ps
    =================================================  =====  =========  =================  =================
+
+In both modes the AXI4-Lite ports count from the ``s_axil_aclk`` pin (aclk
+pin in the table), against the generated clock on that port, and every other
+port counts from the mean arrival at ``clk``'s registers.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF in the constraints. Uncertainty is 30 ps for setup and 10 ps for hold on
@@ -202,9 +206,8 @@ The AXI4-Lite master sees one clock, ``s_axil_aclk``, the block's ``clk``
 divided by two. It is high for 0.5 ns of its 2.0 ns period and its rising
 edges fall on rising edges of ``clk``. Inside, it is the branch of
 ``axil_clk``, the output of the divider's clock gate, that leads to the south
-edge. The AXI4-Lite budgets count from the ``axil_clk`` registers' mean
-arrival, not from the ``s_axil_aclk`` pin, because the forwarded clock reaches
-no register of its own.
+edge. The AXI4-Lite budgets count from the ``s_axil_aclk`` pin, the edge
+that the master sees.
 
 .. table:: ``s_axil_aclk`` and ``axil_clk`` from the ``clk`` pin (run top-40g, routed)
 
@@ -217,10 +220,10 @@ no register of its own.
    FF      331.6 ps               373.6 ps                   42.0 ps
    ======  =====================  =========================  ======================
 
-The master's inputs and outputs are therefore timed against an edge that
-reaches the block's AXI4-Lite registers 42.0 to 66.1 ps after it leaves the
-``s_axil_aclk`` pin. These figures were measured in the same sessions as the
-``clk`` insertion.
+An input is therefore sampled 42.0 to 66.1 ps after the edge leaves the
+``s_axil_aclk`` pin, and the block holds that much more delay on its input
+paths than a register at the pin would need. These figures were measured in
+the same sessions as the ``clk`` insertion.
 
 Resets
 ------
@@ -252,18 +255,21 @@ must drive.
        else.
 
 At power-up both resets must be asserted, and ``s_axil_aresetn`` must stay low
-for 4 ``s_axil_aclk`` edges after ``rst_n`` rises. Each reset acts at the
-outputs two edges of its clock after it is first sampled low, and ends
-likewise. While ``rst_n`` is low the block ignores ``ing_valid`` and holds
-``ing_credit`` and ``egr_valid`` low, and ``s_axil_aclk`` gives at most one
-more rising edge after ``rst_n`` is first sampled low. After ``rst_n`` rises
-the first ``s_axil_aclk`` edge comes two ``clk`` edges after the first edge
-that samples it high.
+for 4 ``s_axil_aclk`` edges after ``rst_n`` rises. Here E0 is the first
+``clk`` edge that samples ``rst_n`` low and H0 the first that samples it high
+again. Each reset acts at the outputs by the second edge of its clock that
+samples it low, and ``s_axil_aresetn`` acts at the first. While ``rst_n`` is
+low the block ignores ``ing_valid`` and holds ``ing_credit`` and
+``egr_valid`` low. ``s_axil_aclk`` gives no rising edge after E0, and its
+first rising edge after the reset is at H0+1. The AXI4-Lite ready outputs
+are high again after the first ``s_axil_aclk`` edge that samples
+``s_axil_aresetn`` high, so a transfer can be accepted at the next edge.
 
 Each sender must hold its credit count at zero while ``rst_n`` is low. The
-block restarts the credits itself: ``CREDIT_START_DELAY`` (8) cycles after
-``rst_n`` rises, each port returns its 63 credits (``INGRESS_CREDITS``), one a
-cycle. The specification defines this restart for ``rst_n`` only.
+block restarts the credits itself. At H0+8 (``CREDIT_START_DELAY``) every
+port raises ``ing_credit`` and holds it high for 63 cycles
+(``INGRESS_CREDITS``), one credit a cycle.
+The specification defines this restart for ``rst_n`` only.
 
 Power
 -----

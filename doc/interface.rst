@@ -32,7 +32,7 @@ beat 1 holds elements 16 to 31, element ``i`` of a beat in bits
 Function
 --------
 
-Let ``G`` be ``GUARD_BITS`` (16). For each element position ``i``, the
+Let ``G`` be ``GUARD_BITS`` (20). For each element position ``i``, the
 participating ports' elements are summed by a 16-input binary tree.
 
 * A leaf of port ``p`` is the value ``m[i] * 2^G`` (``8+G`` bits, signed) at
@@ -203,15 +203,16 @@ ignored. Every response is OKAY.
    0x00     CTRL              RW      0         bit 0: enable
    0x04     MASK              RW      0         bits 15:0: participation mask, bit ``p`` port ``p``
    0x08     STATUS            RO      0         bits 15:0: ports taking part; bit 16: busy
-   0x0C     ERR_CREDIT        RC      0         blocks dropped for want of buffer space
-   0x10     ERR_SIDEBAND      RC      0         beats dropped by a sideband mismatch
-   0x14     ERR_SEQUENCE      RC      0         heads dropped by sequence alignment
-   0x18     BLOCKS            RC      0         reductions dispatched
+   0x0C     ERR_CREDIT        WC      0         blocks dropped for want of buffer space
+   0x10     ERR_SIDEBAND      WC      0         beats dropped by a sideband mismatch
+   0x14     ERR_SEQUENCE      WC      0         heads dropped by sequence alignment
+   0x18     BLOCKS            WC      0         reductions dispatched
    =======  ================  ======  ========  =================================================
 
-RW registers take the bytes whose ``s_axil_wstrb`` bit is set. Unused bits read
-0. The RC counters are 32 bits wide, wrap at 2^32, and are cleared by any
-write to their address, whatever the data and strobes. Busy is set while any
+RW registers take the bytes whose ``s_axil_wstrb`` bit is set, and a write
+to an RO register is ignored. Unused bits read 0. The WC counters are 32 bits
+wide and wrap at 2^32. Any write to a counter's address clears it, whatever
+the data and strobes, and a read leaves it unchanged. Busy is set while any
 dispatched block has not been sent on egress in full.
 
 The counters count in the ``clk`` domain and can add up to 16 in one cycle.
@@ -221,17 +222,17 @@ Where requests meet
 
 .. table:: Outcomes of colliding requests
 
-   =========================================================  ==========================================================
-   requests                                                   outcome
-   =========================================================  ==========================================================
-   AXI4-Lite write and read of one register accepted together  the read returns the value from before the write
-   counter clear and an increment in the same ``clk`` cycle    the counter holds that cycle's increment (clear, then add)
-   write to CTRL or MASK and an alignment decision              the decision uses the old value if the write takes effect
-   in the same cycle                                            in that cycle, the new one afterwards
-   SRAM write and read of one port                             never meet: writes use even cycles, reads odd ones
-   credit return and an arriving beat on one port              independent, both take effect
-   several credits due on one port in one cycle                each is returned, one a cycle
-   =========================================================  ==========================================================
+   ============================================================  ==========================================================
+   requests                                                      outcome
+   ============================================================  ==========================================================
+   AXI4-Lite write and read of one register accepted together    the read returns the value from before the write
+   counter clear and an increment in the same ``clk`` cycle      the counter holds that cycle's increment (clear, then add)
+   write to CTRL or MASK and an alignment decision in one cycle  the decision uses the old value if the write takes effect
+                                                                 in that cycle, the new one afterwards
+   SRAM write and read of one port                               never meet: writes use even cycles, reads odd ones
+   credit return and an arriving beat on one port                independent, both take effect
+   several credits due on one port in one cycle                  each is returned, one a cycle
+   ============================================================  ==========================================================
 
 The slave has at most one write and one read in progress. ``AWREADY`` and
 ``WREADY`` may be given in either order. A write's effect on a register is
@@ -244,36 +245,54 @@ Clocks and resets
 with its rising edges on rising edges of ``clk``. The AXI4-Lite master uses it.
 It stops while ``rst_n`` is low.
 
+In this section E0 is the first ``clk`` edge that samples ``rst_n`` low, and
+H0 the first that samples it high again. A'0 is the first ``s_axil_aclk``
+edge that samples ``s_axil_aresetn`` high. Later edges count on from these,
+so E1 is the ``clk`` edge after E0 and A'1 the ``s_axil_aclk`` edge after
+A'0.
+
 ``rst_n`` is the core reset. It must be held low for at least
 ``RESET_MIN_CYCLES`` (16) rising edges of ``clk``. It clears the buffers,
 pointers, alignment, tiles, egress FIFO and the registers (CTRL, MASK and the
-counters). It does not clear the AXI4-Lite handshake: an access accepted before
-the reset completes once ``s_axil_aclk`` runs again. A read returns the register's
-reset value if ``rst_n`` falls after the read is accepted and before the slave
-raises ``RVALID``. A response raised before that keeps its data, even where the
-master sees it only after the reset.
+counters). It does not clear the AXI4-Lite handshake, so an access accepted
+before the reset completes once ``s_axil_aclk`` runs again. A write whose
+address and data are both accepted at or before E0 is applied and then
+cleared by the reset, and a write whose second half is accepted after the
+reset takes effect. For a read, count ``clk`` edges from the
+``s_axil_aclk`` edge A that accepts it. The read returns the register's reset
+value if E0 is A or A+1. If E0 is A+2, the edge that raises ``RVALID``, or a
+later edge, the response keeps the value from before the reset, even where
+the master sees it only after the reset.
 
 ``s_axil_aresetn`` is the AXI4-Lite reset. It must be held low for at least 4
 rising edges of ``s_axil_aclk``, which only occur while ``rst_n`` is high. It
 clears the slave's handshake state and any access in progress, and nothing
-else. Both resets must be asserted at power-up, and ``s_axil_aresetn`` must
-then stay low for 4 ``s_axil_aclk`` edges after ``rst_n`` rises.
+else. A write whose address and data were both accepted before the first edge
+that samples ``s_axil_aresetn`` low takes effect, and only its response is
+dropped. A write of which only the address or only the data was accepted has
+no effect. Both resets must be asserted at power-up, and ``s_axil_aresetn``
+must then stay low for 4 ``s_axil_aclk`` edges after ``rst_n`` rises.
 
-No port accepts a transfer while the logic behind it is in reset. The reset
-inputs are registered, so each reset takes effect at the outputs two edges of
-its clock after it is first sampled low, and ends likewise. While ``rst_n`` is
-low, ``ing_valid`` is ignored, and ``ing_credit`` and ``egr_valid`` are low
-from the second ``clk`` edge after ``rst_n`` is first sampled low until the
-reset ends. ``s_axil_aclk`` gives at most one more rising edge after ``rst_n``
-is first sampled low, and none after that until the reset ends. While
-``s_axil_aresetn`` is low, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
-``RVALID`` are low from the second ``s_axil_aclk`` edge after it is first
-sampled low.
+No port accepts a transfer while the logic behind it is in reset. Each reset
+takes effect at the outputs by the second edge of its clock that samples it
+low. While ``rst_n`` is low, ``ing_valid`` is ignored, and ``ing_credit`` and
+``egr_valid`` are low from E1 until the reset ends. The phase flop of the
+``s_axil_aclk`` divider is cleared at E0 from the ``rst_n`` pin itself, so
+``s_axil_aclk`` gives no rising edge after E0 until the reset ends. Its
+first rising edge after the reset is at H0+1, and an access at that edge is
+handled normally. The credits restart at H0+8, as given below.
 
-A sender's credit count is zero at reset: each sender clears its count while
-``rst_n`` is low and sends nothing until it has a credit. Starting
-``CREDIT_START_DELAY`` (8) cycles after ``rst_n`` rises, each port returns its
-``INGRESS_CREDITS`` credits, one a cycle.
+``s_axil_aresetn`` is not registered and acts at the edge that samples it.
+``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low after
+the first ``s_axil_aclk`` edge that samples it low. The three ready outputs
+are high again after A'0, so a master that raises ``AWVALID``, ``WVALID`` or
+``ARVALID`` after A'0 has its transfer accepted at A'1.
+
+A sender's credit count is zero at reset. Each sender clears its count while
+``rst_n`` is low and sends nothing until it has a credit. At H0+8, the eighth
+``clk`` edge after H0 (``CREDIT_START_DELAY``), every port raises
+``ing_credit`` and holds it high for 63 cycles (``INGRESS_CREDITS``), one
+credit a cycle.
 
 Pins of red_tile
 ----------------

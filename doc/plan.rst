@@ -102,9 +102,8 @@ by the RTL.
    ==============  ================================================================  ===============
    cycle           step                                                              source
    ==============  ================================================================  ===============
-   I+1             ``ing_edge`` register                                             planned
-   I+2             block complete in staging, written in I+2 or I+3                  planned
-   I+5 or I+6      head valid after the 64x21 read, this is R-2                      planned
+   I+1             ``ing_edge`` register, block complete, written in I+1 or I+2      planned
+   I+4 or I+5      head valid after the 64x21 read, this is R-2                      planned
    R-2             alignment decision, gate request registered by dispatch           planned
    R-1             ``gate_in`` high at the inner tiles (``T-3``)                     tile schedule
    R, R+1          scales of ports 0 to 7, then 8 to 15 on ``bcast_in``              tile schedule
@@ -123,8 +122,8 @@ by the RTL.
 
 The plan spends 23 of the 28 cycles allowed from the read to ``egr_valid``.
 The other 5 are kept for register stages that timing may need on the long
-wires of the spine. The read is issued 7 or 8 cycles after ``I``, depending
-on the write phase, so an empty engine gives 30 or 31 cycles from ``I`` to
+wires of the spine. The read is issued 6 or 7 cycles after ``I``, depending
+on the write phase, so an empty engine gives 29 or 30 cycles from ``I`` to
 ``egr_valid``.
 
 .. table:: Measured latency
@@ -132,7 +131,7 @@ on the write phase, so an empty engine gives 30 or 31 cycles from ``I`` to
    ===========================================  =======  =========================
    figure                                       planned  measured
    ===========================================  =======  =========================
-   ``ingress_to_egress_cycles`` (from ``I``)    30, 31   30 (run bench-1)
+   ``ingress_to_egress_cycles`` (from ``I``)    29, 30   30 (run bench-1)
    read to ``egr_valid`` (``R`` to beat 0)      23       23, from the RTL's stages
    ===========================================  =======  =========================
 
@@ -541,10 +540,14 @@ Port budgets
 
 Budgets on ``clk`` ports count from the mean clock arrival over all of
 ``clk``'s registers (the sign-off's ``at_mean_arrival``, which names the
-register nearest that mean). The AXI4-Lite budgets count in the same way
-from the mean arrival at the ``axil_clk`` registers, which lie 61 to 94 ps
-after the ``s_axil_aclk`` pin (run top-10). What is left inside is the period less the
-budget and the 30 ps setup uncertainty.
+register nearest that mean). The AXI4-Lite master is clocked by
+``s_axil_aclk`` as it leaves the block, so the AXI4-Lite budgets count from
+the ``s_axil_aclk`` pin: the constraints time them against the generated
+clock on that port, whose propagated latency is the arrival at the pin. The
+``axil_clk`` registers lie 42 to 66 ps after the pin (run top-40g), so an
+input must be held that long plus the registers' hold time inside the block,
+and hold repair adds that delay on the input paths. What is left inside is
+the period less the budget and the 30 ps setup uncertainty.
 
 .. table:: Port budgets
 
@@ -590,40 +593,49 @@ Resets
 ------
 
 ``rst_n`` and ``s_axil_aresetn`` are synchronous and active low, because no
-ASAP7 scan flop has an asynchronous reset. ``rst_n`` is registered next to its
-pin and distributed in three stages. Edge ``E0`` is the first ``clk`` edge at
-which ``rst_n`` is sampled low.
+ASAP7 scan flop has an asynchronous reset. ``rst_n`` is registered once in
+``reset_ctrl`` and then distributed by a second stage of 17 registers, one
+for the spine and one for each tile, so that no register drives both the
+spine and a tile row. Synthesis keeps these 17 and the input register apart
+from each other and from ``axil_regs``' own sample of the pin, and the
+synthesized netlist is checked for it (``flow/red_top/reset_check.py``). Edge ``E0`` is
+the first ``clk`` edge at which ``rst_n`` is sampled low, and ``H0`` the
+first at which it is sampled high again.
 
-.. table:: Core reset stages (planned)
+.. table:: Core reset stages
 
-   =====  ==========================================  ====================================================  ===============
-   stage  place                                       resets                                                takes effect
-   =====  ==========================================  ====================================================  ===============
-   1      south strip, next to the pin                ingress valid and credit registers, ``egr_valid``,    E1
-                                                      divider phase flop
-   2      centre of the band                          ``align``, ``dispatch``, ``bmax_merge``, ``egress``,  E2
-                                                      ``axil_regs`` registers and counters
-   3      one register per SRAM pair and per tile     ``port_buf``, the tiles' ``rst_n`` pins               E3
-   =====  ==========================================  ====================================================  ===============
+   ===========================  ====================================================  ===============
+   driver                       resets                                                takes effect
+   ===========================  ====================================================  ===============
+   the ``rst_n`` pin            ingress valid and credit registers, ``egr_valid``,    E0
+                                the divider's phase flop
+   ``spine_rst_n``, after the   ``port_buf``, ``align``, ``dispatch``,                E2
+   input register               ``bmax_merge``, ``egress``, ``axil_regs``
+                                registers and counters, the credit start
+   ``tile_rst_n[k]``, after     tile ``k``'s ``rst_n`` pin                            E2
+   the input register
+   ===========================  ====================================================  ===============
 
 Every clock gate's enable is forced on while its reset is low
 (``enable | reset``), so every synchronous reset reaches its flops. The one
 exception is the divider, whose clock stays stopped while the core is in
-reset. Its phase flop is cleared at E1, so ``s_axil_aclk`` gives at most one
-rising edge after E0. The feedthrough registers carry no reset and are
-flushed by the cleared broadcast within two more edges.
+reset. Its phase flop is cleared at E0 from the ``rst_n`` pin itself, so
+``s_axil_aclk`` gives no rising edge after E0. The feedthrough registers
+carry no reset and are flushed by the cleared broadcast within two more
+edges.
 
-Every flop is reset by E3, four edges after ``rst_n`` is first sampled low.
-``RESET_MIN_CYCLES`` (16) leaves 12 edges for reset stages that timing may
-add on the long wires. After ``rst_n`` rises, the first ``s_axil_aclk`` edge
-comes two ``clk`` edges after the first edge that samples it high, and the
-port buffers leave reset one edge later. ``CREDIT_START_DELAY`` (8) covers
-the three stages and the credit output register with 4 cycles to spare.
+Every flop is reset by E2, three edges after ``rst_n`` is first sampled low,
+and ``RESET_MIN_CYCLES`` (16) leaves the rest for reset stages that timing
+may add on the long wires. The phase flop toggles from H0, so the first
+``s_axil_aclk`` rising edge after the reset is at H0+1. The registers behind
+the second stage leave reset at H0+2, and every port raises ``ing_credit``
+at H0+8 (``CREDIT_START_DELAY``).
 
 The core reset clears the AXI4-Lite registers, which are held in the
-``clk`` domain. It does not touch the AXI4-Lite handshake. ``s_axil_aresetn`` resets the handshake alone. The minimum lengths
-of both resets are given in Interface of Itajai-RED, section Clocks and
-resets.
+``clk`` domain. It does not touch the AXI4-Lite handshake.
+``s_axil_aresetn`` resets the handshake alone, at the edge that samples it,
+without an input register. The minimum lengths of both resets are given in
+Interface of Itajai-RED, section Clocks and resets.
 
 Scan
 ----
@@ -721,9 +733,10 @@ Rules from the second review
    The mask is sampled at each decision and carried with the block
    (Interface of Itajai-RED, section Sequence alignment and participation).
 2. A sender's credit count is zero while ``rst_n`` is low. Each port issues
-   its ``INGRESS_CREDITS`` credits as pulses, one a cycle, once the logic
-   behind it has left reset, starting ``CREDIT_START_DELAY`` cycles after
-   ``rst_n`` rises (Interface of Itajai-RED, section Clocks and resets).
+   its ``INGRESS_CREDITS`` credits, one a cycle, once the logic behind it
+   has left reset, starting ``CREDIT_START_DELAY`` (8) ``clk`` edges after
+   the first edge that samples ``rst_n`` high (Interface of Itajai-RED,
+   section Clocks and resets).
 3. A core reset alone does not clear the AXI4-Lite handshake. An access
    accepted before the reset completes when ``s_axil_aclk`` runs again
    (Interface of Itajai-RED, section Clocks and resets).
