@@ -48,12 +48,28 @@ set core_outside [at_mean_arrival clk]
 # The AXI4-Lite master is clocked by s_axil_aclk as it leaves the block, so the AXI4-Lite port
 # budgets count from that pin: against the generated clock on the port, whose propagated latency
 # is the arrival at the pin (doc/plan.rst, Port budgets). OpenSTA refuses a delay on the clock's
-# own port against that clock, so that port's budget names the pin as the reference pin of
-# axil_clk once the tree is built (before it, the clocks are ideal and the two edges are one).
+# own port against that clock, so once the tree is built that port's budget counts against
+# axil_clk from the port's driver (before it, the clocks are ideal and the two edges are one).
 set axil_outside [list -clock s_axil_aclk]
 set axil_clock_port [list -clock axil_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend axil_clock_port -reference_pin [get_ports s_axil_aclk]
+  set aclk_driver {}
+  foreach pin [get_fanin -to [get_ports s_axil_aclk] -flat -pin_levels 1] {
+    if {[get_full_name $pin] ne "s_axil_aclk" && [get_property $pin direction] eq "output"} {
+      lappend aclk_driver $pin
+    }
+  }
+  if {[llength $aclk_driver] != 1} {
+    error "func.sdc: expected one driver of s_axil_aclk, found [llength $aclk_driver]"
+  }
+  lappend axil_clock_port -reference_pin $aclk_driver
+  # With several corners loaded, as in the flow's sessions, axil_clk takes the slow latency up to
+  # its divider at the fast corner too, while s_axil_aclk's own latency follows the corner: the
+  # tree step read AXI4-Lite input hold 290 ps short at FF. There the ports count from the pin's
+  # driver against axil_clk, whose arrival carries the same divider latency as the registers.
+  if {[llength [info commands sta::multi_scene]] && [sta::multi_scene]} {
+    set axil_outside $axil_clock_port
+  }
 }
 
 # ingress

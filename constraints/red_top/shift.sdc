@@ -50,7 +50,20 @@ set core_outside [at_mean_arrival clk]
 set axil_outside [list -clock s_axil_aclk]
 set axil_clock_port [list -clock axil_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend axil_clock_port -reference_pin [get_ports s_axil_aclk]
+  set aclk_driver {}
+  foreach pin [get_fanin -to [get_ports s_axil_aclk] -flat -pin_levels 1] {
+    if {[get_full_name $pin] ne "s_axil_aclk" && [get_property $pin direction] eq "output"} {
+      lappend aclk_driver $pin
+    }
+  }
+  if {[llength $aclk_driver] != 1} {
+    error "shift.sdc: expected one driver of s_axil_aclk, found [llength $aclk_driver]"
+  }
+  lappend axil_clock_port -reference_pin $aclk_driver
+  # several corners loaded, as in the functional constraints
+  if {[llength [info commands sta::multi_scene]] && [sta::multi_scene]} {
+    set axil_outside $axil_clock_port
+  }
 }
 
 # core ports
