@@ -145,7 +145,7 @@ Sign-off before the ECO stage
 ``signoff run`` judged the finished route through a scratch configuration
 that names a copy of its files (``build/red_top_41pre``), at commit 6f3abd3.
 The first run (2 cores) was ended by mistake with the ECO session, in the
-same process group, after 19 of its groups; the groups it had not reached
+same process group, after 19 of its groups. The groups it had not reached
 ran in a second run. Of the first run's groups, lock, size, design,
 structure, crossings, grid, placement, lvs, equiv, power, parasitics,
 corners, ir, macros, routing, rtl, bench, coverage and gatesim pass
@@ -156,6 +156,19 @@ corners, ir, macros, routing, rtl, bench, coverage and gatesim pass
    fail hold/func/FF: -0.059594 ns (at least 0), u_align.distance_q[15][8]$_SDFFCE_PN0P_/QN to u_align.distance_q[12][9]$_SDFFCE_PN0P_/SI; 2540 of 48326 endpoints miss, by 24.49 ns in all
    fail slew/func/SS: 607 pins over; worst clk_gate_clone_297/SE 0.5218 ns (at most 0.32), clk_gate_clone_234/SE 0.5216 ns (at most 0.32)
    fail capacitance/func/SS: 1 pins over; worst place20752/Y 95.83 fF (at most 92.16)
+
+The second run (12 cores) gave drc (271 of 1,353 windows, no marker
+beyond the stock rules), mutants, sdc, constrained, exceptions and levels a
+pass. Clocks fails::
+
+   fail port_skew/func/SS/clk: 0.061098 ns (at most 0.05), u_egress.egr_data[58]$_DFFE_PP_/CLK at 0.7163, mean 0.6552; 2 of 2579 port registers over
+   fail slew/func/TT: 68.065 ps (at most 60), u_egress.inner_stage[54]$_DFF_P_/CLK; 1 of 18175 pins over
+   fail port_skew/func/FF/clk: 0.051039 ns (at most 0.05), u_regs.reset_pin_held$_DFF_P_/CLK at 0.3736, mean 0.4247; 2 of 2579 port registers over
+
+The slew miss is the egress register on a south region buffer seen at the
+tree step, and ``reset_pin_held``, now a register of its own, lies 51 ps
+ahead of the mean at FF. Goals and record could not be judged in a run
+without the bench (``--only``) and report errors there, as such a run must.
 
 These are the misses that the ECO stage exists to repair. Run top-39's
 route read setup -152.9 ps and hold -48.6 ps at sign-off before that stage
