@@ -80,10 +80,15 @@ layout:
 	$(MAKE) red_top-final
 	$(MAKE) red_top-views
 
-# Sign-off of both levels and the project's own checks of what signoff does not measure. Every
-# step runs, and the target fails at the end if any step failed.
+# Layout and sign-off of both levels, and the project's own checks of what signoff does not
+# measure. Every step runs, and the target fails at the end if any step failed: the tile is
+# signed off whether or not the top's layout ends, and a top whose layout failed fails its own
+# sign-off and checks for want of their files.
 SIGNOFF_STEPS := \
+  "$(MAKE) red_tile-final" \
+  "$(MAKE) red_tile-views" \
   "signoff run signoff/red_tile.toml --out build/signoff/red_tile -j 8" \
+  "$(MAKE) layout" \
   "signoff run signoff/red_top.toml --out build/signoff/red_top -j 8" \
   "$(MAKE) targets-tile" \
   "$(MAKE) targets-top TARGETS_TOP_ODB=$(ROOT)/build/red_top/results/asap7/red_top/base/6_final.odb" \
@@ -98,7 +103,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) fourstate-selftest" \
   "$(MAKE) latency"
 
-signoff: layout
+signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

@@ -281,42 +281,90 @@ foreach entry $::red_sram_clocks {
 
 # The tap's arrival is read at its driver, and the wire to the SRAM's buffer and the buffer's load
 # add to it: in a trial the SRAMs came 53 ps late to 24 ps early. Each SRAM whose lead falls short
-# by more than 10 ps moves its first buffer to a tap earlier by the shortfall, within a wider
-# reach, for up to three rounds.
-foreach round {1 2 3} {
+# by more than 10 ps moves its first buffer to a tap within a wider reach whose arrival, with the
+# wire to the buffer at the rate that the present wire shows, comes earlier by the shortfall (the
+# latest such tap), for up to six rounds. Each round reads the taps' arrivals
+# again, since the SRAM buffers that it hangs on a tap load it, and a move that does not lengthen
+# the SRAM's lead by at least 5 ps is undone, and that tap is not tried for that SRAM again. In run
+# top-42 (commit e6f0af8) the moves chose by the arrivals read before any SRAM buffer hung on a
+# tap, and never checked the result: four SRAMs of ports 2, 3 and 10 ended on one gate feed net
+# (clkbuf_0_clk_gates_north_4_net) about 100 um away, the leads spread from -35.2 to 120.8 ps, and
+# the hold repair took 2,033 buffers; with the check (run top-42d) they spread from 88.8 to
+# 115.5 ps and it took 475. Hold buffers in front of SRAM inputs stand in the 10.7 um pair gaps,
+# where in run top-40 they left the ECO's global route with overflow (runs/top-40.rst).
+proc red_sram_lead {name earliest} {
+  return [expr {$earliest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+}
+set tried [dict create]
+foreach round {1 2 3 4 5 6} {
   estimate_parasitics -placement
-  set moved 0
+  set fresh {}
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set driver [$net getFirstOutput]
+    lappend fresh [list $net [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise] $x $y]
+  }
+  set taps $fresh
+  set moves {}
   set updated {}
   foreach target $::red_sram_targets {
     lassign $target name earliest first tap_arrival pin_x pin_y
-    set lead [expr {$earliest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    set lead [red_sram_lead $name $earliest]
     set shortfall [expr {$sram_lead - $lead}]
+    set input [$first findITerm A]
+    set tap_driver [[[$input getNet] getFirstOutput] getInst]
+    set tap_arrival [get_property [get_pins "[$tap_driver getName]/Y"] arrival_max_rise]
     if {$shortfall > 10.0} {
+      # the wire from the tap to the SRAM's first buffer, in ps per um of its present length
+      lassign [$input getAvgXY] found input_x input_y
+      lassign [[$tap_driver findITerm Y] getAvgXY] found tap_x tap_y
+      set wire_delay [expr {[get_property [get_pins "[$first getName]/A"] arrival_max_rise] - $tap_arrival}]
+      set wire_rate [expr {max($wire_delay, 0.0) / max((abs($tap_x - $input_x) + abs($tap_y - $input_y)) / double($dbu), 20.0)}]
+      # a tap whose arrival plus its wire at that rate comes the shortfall earlier than the present
+      # feed; of those, the latest, so that the lead is not overshot
       set best ""
+      set best_arrival 0
       foreach tap $taps {
         lassign $tap net arrival x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > 1.5 * $tap_reach || $arrival > $tap_arrival - $shortfall} {
+        set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+        set predicted [expr {$arrival + $wire_rate * $distance / double($dbu)}]
+        if {$distance > 1.5 * $tap_reach || $predicted > $tap_arrival + $wire_delay - $shortfall ||
+            $net eq [$input getNet] || [dict exists $tried "$name [$net getName]"]} {
           continue
         }
-        if {$best eq "" || $arrival > [lindex $best 1]} {
+        if {$best eq "" || $predicted > $best_arrival} {
           set best $tap
+          set best_arrival $predicted
         }
       }
       if {$best ne ""} {
-        set input [$first findITerm A]
+        lappend moves [list $name $earliest $lead $input [$input getNet] [lindex $best 0]]
+        dict set tried "$name [[lindex $best 0] getName]" 1
         $input disconnect
         $input connect [lindex $best 0]
         set tap_arrival [lindex $best 1]
-        incr moved
       }
     }
     lappend updated [list $name $earliest $first $tap_arrival $pin_x $pin_y]
   }
   set ::red_sram_targets $updated
-  puts "cts_repair: round $round, $moved SRAM clock buffers moved to earlier taps"
-  if {$moved == 0} {
+  if {![llength $moves]} {
+    puts "cts_repair: round $round, no SRAM clock buffer to move"
     break
   }
+  estimate_parasitics -placement
+  set undone 0
+  foreach move $moves {
+    lassign $move name earliest lead input old_net new_net
+    set now [red_sram_lead $name $earliest]
+    if {$now < $lead + 5.0} {
+      $input disconnect
+      $input connect $old_net
+      incr undone
+      puts [format "cts_repair: %s on %s: lead %.1f ps against %.1f ps before, move undone" $name [$new_net getName] $now $lead]
+    }
+  }
+  puts "cts_repair: round $round, [llength $moves] SRAM clock buffers moved to earlier taps, $undone undone"
 }
 estimate_parasitics -placement
 set leads {}

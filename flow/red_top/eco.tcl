@@ -563,6 +563,8 @@ if {$round >= 2} {
   puts "eco: $stripped nets lose their wires; layer adjustments [join $adjustments {, }];\
     signal layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
     [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+  # the repaired and legalized top without wires, from which the global route can be run again
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
   set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {-congestion_iterations 30 -verbose}}]
   # With RED_ECO_ALLOW_CONGESTION at 1 the route goes on with what overflow the global router leaves,
   # for the detailed router to resolve; its violation count then decides.

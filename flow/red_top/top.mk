@@ -104,22 +104,38 @@ red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
 RED_TOP_ECO_ROUNDS ?= 2
 RED_TOP_ECO_RETRY ?= 0
+RED_TOP_LOGS := $(RED_TOP_WORK)/logs/asap7/red_top/base
+# A first round whose whole global route ends with overflow (GRT-0116) cannot be routed: the stage
+# then keeps the router's own route, with the global route's overflow written to
+# 5_4_eco_dropped.txt, and goes on to the threshold-voltage swaps, so that the finishing stage and
+# sign-off run and report the misses that the ECO did not repair. Any other failure of a round
+# stops the stage.
+RED_TOP_ECO_DROPPED := $(RED_TOP_RESULTS)/5_4_eco_dropped.txt
 
 .PHONY: red_top-eco
 red_top-eco:
 	if [ ! -f $(RED_TOP_ECO_STAMP) ] || [ $(RED_TOP_RESULTS)/5_route.odb -nt $(RED_TOP_ECO_STAMP) ]; then \
+	  rm -f $(RED_TOP_ECO_DROPPED) && \
 	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb && \
 	  CLOCK_LENGTHS_ODB=$(RED_TOP_RESULTS)/5_route_pre_eco.odb CLOCK_LENGTHS_FILE=$(RED_TOP_RESULTS)/5_route_pre_eco_clock.txt \
 	    openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/clock_lengths.tcl && \
-	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	  for round in $$(seq 2 $(RED_TOP_ECO_ROUNDS)); do \
-	    cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco$$((round - 1)).odb && \
-	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco$$round RED_ECO_ROUND=$$round && \
-	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco$${round}_route RED_ECO_ROUND=$$round || exit 1; \
-	  done && \
-	  if [ "$(RED_TOP_ECO_RETRY)" = 1 ]; then \
-	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route_retry.tcl RUN_LOG_NAME_STEM=5_8_eco_route_retry RED_ECO_ROUND=$(RED_TOP_ECO_ROUNDS) || exit 1; \
+	  if $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+	    for round in $$(seq 2 $(RED_TOP_ECO_ROUNDS)); do \
+	      cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco$$((round - 1)).odb && \
+	      $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco$$round RED_ECO_ROUND=$$round && \
+	      $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco$${round}_route RED_ECO_ROUND=$$round || exit 1; \
+	    done && \
+	    if [ "$(RED_TOP_ECO_RETRY)" = 1 ]; then \
+	      $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route_retry.tcl RUN_LOG_NAME_STEM=5_8_eco_route_retry RED_ECO_ROUND=$(RED_TOP_ECO_ROUNDS) || exit 1; \
+	    fi; \
+	  elif grep -q "GRT-0116" $(RED_TOP_LOGS)/5_4_eco.log; then \
+	    { echo "ECO round 1 dropped: its whole global route ended with overflow (GRT-0116); 5_route.odb is the router's own route"; \
+	      grep -E "GRT-0116|Final number of overflow|Final congestion|Total wirelength" $(RED_TOP_LOGS)/5_4_eco.log | tail -n 8; } > $(RED_TOP_ECO_DROPPED) && \
+	    cat $(RED_TOP_ECO_DROPPED) && \
+	    cmp -s $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb; \
+	  else \
+	    false; \
 	  fi && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply && \
