@@ -285,13 +285,10 @@ foreach entry $::red_sram_clocks {
 # wire to the buffer at the rate that the present wire shows, comes earlier by the shortfall (the
 # latest such tap), for up to six rounds. Each round reads the taps' arrivals
 # again, since the SRAM buffers that it hangs on a tap load it, and a move that does not lengthen
-# the SRAM's lead by at least 5 ps is undone, and that tap is not tried for that SRAM again. In run
-# top-42 (commit e6f0af8) the moves chose by the arrivals read before any SRAM buffer hung on a
-# tap, and never checked the result: four SRAMs of ports 2, 3 and 10 ended on one gate feed net
-# (clkbuf_0_clk_gates_north_4_net) about 100 um away, the leads spread from -35.2 to 120.8 ps, and
-# the hold repair took 2,033 buffers; with the check (run top-42d) they spread from 88.8 to
-# 115.5 ps and it took 475. Hold buffers in front of SRAM inputs stand in the 10.7 um pair gaps,
-# where in run top-40 they left the ECO's global route with overflow (runs/top-40.rst).
+# the SRAM's lead by at least 5 ps is undone, and that tap is not tried for that SRAM again. On run
+# top-42d the leads end between 88.8 and 115.5 ps at SS and the hold repair adds 475 buffers
+# (runs/top-42.rst). An SRAM without its lead takes hold buffers in front of its inputs, in the
+# 10.7 um pair gaps, where they leave the ECO's whole global route with overflow (runs/top-40.rst).
 proc red_sram_lead {name earliest} {
   return [expr {$earliest - [get_property [get_pins $name/clk] arrival_max_rise]}]
 }
