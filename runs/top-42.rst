@@ -100,3 +100,28 @@ The stage's handling of a first round whose global route ends with
 a stand-in for the flow's command in three modes: overflow (the stage keeps
 the router's route, writes ``5_4_eco_dropped.txt`` and goes on), another
 error (the stage stops with exit 2) and success (every round runs).
+
+Runs tile-7 and top-43: ``make signoff``'s steps on commit 606682b
+-------------------------------------------------------------------
+
+Runs tile-7 and top-43 are the steps of ``make signoff`` from an empty build
+folder on commit 606682b (the scripts of commit 0f02993 differ from it in
+comments only), with the tile's sign-off run beside the top's layout, at 14
+threads for both levels' flows.
+
+The tile went from synthesis to its views in 36 minutes, and ``signoff run
+signoff/red_tile.toml`` (2 cores, 52 minutes) gave SIGNOFF PASS with 28
+checks and the figures of run tile-5 (setup +32.6 ps at SS, hold +5.9 ps at
+FF, 8.4843 mW). ``make targets-tile`` passes (utilization, feedthroughs with
+0 nm offset in 214 pairs, hold buffers 5.17%, SLVT 9.2%), and ``make
+scan-sim-tile`` passes on both chains (2,518 cells).
+
+The top repeated run top-42d to its route: the same SRAM leads (88.8 to
+115.5 ps), the same global route (no overflow, 1,707,639 um, setup -65.8 ps)
+and the same detailed route (no violation after 9 passes with the same
+counts). The detailed route took 3 h 3 min against 1 h 24 min for run
+top-42d at the same thread count; the cause was not found. The ECO stage
+started at 19:25 UTC and the session ended before its first round's route,
+so neither the top's ECO, its finishing stage, its sign-off nor the
+project's checks of the top ran in this build, and ``make signoff`` has not
+been run to its end on this commit.
