@@ -2,7 +2,8 @@ RED_TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RED_TILE_WORK := $(RED_TILE_ROOT)/build/red_tile
 RED_TILE_RESULTS := $(RED_TILE_WORK)/results/asap7/red_tile/base
 RED_TILE_REPORTS := $(RED_TILE_WORK)/reports/asap7/red_tile/base
-RED_TILE_CORES ?= 8
+# 14 threads, as in run tile-7; a run repeats only at the same thread count
+RED_TILE_CORES ?= 14
 RED_TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the platform overwrites DONT_USE_CELLS, so the list goes on the command line, with DFFHQx4

@@ -1,7 +1,8 @@
 RED_TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RED_TOP_WORK ?= $(RED_TOP_ROOT)/build/red_top
 RED_TOP_RESULTS := $(RED_TOP_WORK)/results/asap7/red_top/base
-RED_TOP_CORES ?= 6
+# 14 threads, as in runs top-42d and top-43; a run repeats only at the same thread count
+RED_TOP_CORES ?= 14
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line, with
 # DFFHQx4 added: it is Yosys's choice of flop and has no scan twin.
