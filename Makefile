@@ -81,35 +81,13 @@ layout:
 	$(MAKE) red_top-views
 
 # Layout and sign-off of both levels, and the project's own checks of what signoff does not
-# measure. Every step runs, and the target fails at the end if any step failed: the tile is
-# signed off whether or not the top's layout ends, and a top whose layout failed fails its own
-# sign-off and checks for want of their files.
-SIGNOFF_STEPS := \
-  "$(MAKE) red_tile-final" \
-  "$(MAKE) red_tile-views" \
-  "signoff run signoff/red_tile.toml --out build/signoff/red_tile -j 8" \
-  "$(MAKE) layout" \
-  "signoff run signoff/red_top.toml --out build/signoff/red_top -j 8" \
-  "$(MAKE) targets-tile" \
-  "$(MAKE) targets-top TARGETS_TOP_ODB=$(ROOT)/build/red_top/results/asap7/red_top/base/6_final.odb" \
-  "$(MAKE) targets-selftest" \
-  "$(MAKE) scan-sim-tile" \
-  "$(MAKE) scan-sim-top" \
-  "$(MAKE) scan-selftest" \
-  "$(MAKE) flat-timing" \
-  "$(MAKE) flat-selftest" \
-  "$(MAKE) power-ratio" \
-  "$(MAKE) power-selftest" \
-  "$(MAKE) fourstate-selftest" \
-  "$(MAKE) latency"
-
+# measure (flow/signoff_steps.sh): the tile's sign-off and checks run beside the top's layout,
+# and the top's checks beside its sign-off. Every step runs, each step's log and time go to
+# build/signoff/steps, and the target fails at the end if any step failed: the tile is signed
+# off whether or not the top's layout ends, and a top whose layout failed fails its own sign-off
+# and checks for want of their files.
 signoff:
-	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  eval "$$step" || { echo "== failed: $$step"; status=1; }; \
-	done; \
-	exit $$status
+	MAKE="$(MAKE)" bash flow/signoff_steps.sh
 
 # hand-off views of both levels
 handoff: layout

@@ -5,9 +5,12 @@
 # to its divider at the fast corner too, so some buffers on clk to axil_clk paths are repairs of
 # misses that sign-off, one corner at a time, does not see.
 #
-# It runs in rounds (RED_ECO_ROUND). The first reads the router's database (5_route_pre_eco.odb),
+# It runs in rounds (RED_ECO_ROUND). The first reads the flow's database (5_route_pre_eco.odb),
 # repairs it, strips every signal wire and routes the whole top globally again; eco_route.tcl then
-# draws every wire again. Each later round N reads the route of round N-1 (5_route_ecoN-1.odb),
+# draws every wire again. With RED_ECO_START at global (make layout's default, top.mk) that
+# database holds the flow's global route only, with no detailed wire, and the round times it on
+# the global route's parasitics; with route it holds the flow's detailed route, which the round
+# extracts. Each later round N reads the route of round N-1 (5_route_ecoN-1.odb),
 # repairs what its sign-off-like extraction still shows, and gives new guides only to the nets
 # that it changed (incremental global route); every other net keeps the guides along which the
 # previous route drew it, and eco_route.tcl draws every wire again from the guides.
@@ -24,9 +27,28 @@ proc eco_default {name first second} {
   return [expr {$round == 1 ? $first : $second}]
 }
 set eco_input [expr {$round == 1 ? "5_route_pre_eco.odb" : "5_route_eco[expr {$round - 1}].odb"}]
+set start [expr {[info exists ::env(RED_ECO_START)] ? $::env(RED_ECO_START) : "route"}]
+if {$start ni {global route}} {
+  error "eco: RED_ECO_START is $start, not global or route"
+}
 load_design $eco_input 5_route.sdc
 set block [ord::get_db_block]
-puts "eco: round $round, from $eco_input"
+# The input must be what the start names: detailed wires on a route, none on a global route.
+set wired 0
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  if {[$net getWire] ne "NULL"} { incr wired }
+  if {[llength [$net getGuides]] > 0} { incr guided }
+}
+set on_global [expr {$round == 1 && $start eq "global"}]
+if {$on_global && ($wired > 0 || $guided == 0)} {
+  error "eco: $eco_input should hold a global route only, and has $wired nets with wires and $guided with guides"
+}
+if {!$on_global && $wired == 0} {
+  error "eco: $eco_input should hold a detailed route, and no net has wires"
+}
+puts "eco: round $round, from $eco_input ([expr {$on_global ? "global route" : "detailed route"}], $wired nets with wires, $guided with guides)"
 # The fillers go before any parasitics are read: the ECO route's database has its fillers tied to
 # the supply nets, and their removal after the extraction left the estimator with invalid
 # parasitics, so that every repair stopped at once with EST-0104 (a trial on run top-39f).
@@ -141,19 +163,47 @@ proc eco_report {stage} {
   report_tns -digits 1
 }
 
-# extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco${round}_start.spef
-write_spef $spef
+# extraction, or on a global route its parasitics
+# On a global route the estimate from the guides is written as SPEF and read back below as an
+# extraction would be, so that the repairs estimate only the nets that they change: with the
+# global route as the parasitics source the repairs run the global router again after every
+# buffer, and such a hold repair on run top-11 did not end its first pass in two hours.
+# The estimate writes a file a corner (<name>_<corner>.spef), the extraction one for both. Read
+# back, the estimate's SPEF carries about 4% less net capacitance than the estimate it was
+# written from (a trial on the flow's own gcd example at SS: 3.60 against 3.75 fF on one clock
+# net, worst setup -825.1 against -845.4 ps), so this round reads its global route a little fast.
+set spef_root $::env(RESULTS_DIR)/5_route_eco${round}_start
+set spef_files [dict create]
+foreach corner $::env(CORNERS) {
+  file delete ${spef_root}_$corner.spef
+}
+file delete $spef_root.spef
+if {$on_global} {
+  estimate_parasitics -global_routing -spef_file $spef_root.spef
+  foreach corner $::env(CORNERS) {
+    dict set spef_files $corner [expr {[llength $::env(CORNERS)] > 1 ? "${spef_root}_$corner.spef" : "$spef_root.spef"}]
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_root.spef
+  foreach corner $::env(CORNERS) {
+    dict set spef_files $corner $spef_root.spef
+  }
+}
+dict for {corner file} $spef_files {
+  if {![file exists $file] || [file size $file] == 0} {
+    error "eco: no parasitics written to $file for the $corner corner"
+  }
+}
 
 # The estimates go in first and the extraction over them, so every routed net keeps its extracted
 # parasitics and only the nets that the repairs add or change are estimated.
 proc eco_parasitics {nets} {
-  global spef
+  global spef_files
   estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
   }
   # The extraction leaves out a net without wires, and the SPEF then leaves it with no wire at all
   # (0.00 fF on run top-40f's detoured clock nets in a first trial): those nets are estimated again,

@@ -1,6 +1,7 @@
 # Detailed route of the timing ECO (make red_top-eco, after eco.tcl), in a session of its own.
-# It reads the ECO's database, whose nets have new guides from a whole global route (eco.tcl),
-# and writes 5_route.odb, which the finishing stage reads.
+# It reads the ECO's database, whose nets have new guides from a whole global route (eco.tcl), or,
+# where the first round was dropped on a global start (top.mk), the flow's own global route with
+# its fillers, and writes 5_route.odb, which the finishing stage reads.
 # In a later round N (RED_ECO_ROUND 2 and on) it reads 5_6_ecoN_grt.odb, where only the nets that
 # the round changed have new guides, and every other net keeps the guides along which the previous
 # round's route had drawn it. Its wires are stripped here too:
@@ -13,6 +14,8 @@ if {![string is integer -strict $round] || $round < 1} {
 }
 load_design [expr {$round == 1 ? "5_4_eco_grt.odb" : "5_6_eco${round}_grt.odb"}] 5_route.sdc
 set block [ord::get_db_block]
+# fillers go in after the route (eco_write_route)
+remove_fillers
 
 # Every signal net is drawn again from its guides, as on a fresh global route: eco.tcl strips the
 # wires ahead of its global route, and any wire left goes here. With the untouched nets' wires

@@ -38,8 +38,12 @@ red_top-place:
 red_top-cts:
 	$(RED_TOP_FLOW) cts
 
+# With the ECO stage's first round on the global route (RED_TOP_ECO_START=global, below) the
+# flow's route step routes globally only: its detailed route step writes the global route as its
+# result (the flow's SKIP_DETAILED_ROUTE), after its rule step (drt_rules.tcl), and the fill step
+# places the fillers, which the ECO removes.
 red_top-route:
-	$(RED_TOP_FLOW) route
+	$(RED_TOP_FLOW) route SKIP_DETAILED_ROUTE=$(if $(filter global,$(RED_TOP_ECO_START)),1,0)
 
 red_top-final:
 	$(RED_TOP_FLOW) finish
@@ -87,56 +91,82 @@ red_top-sources: $(RED_TOP_RESULTS)/2_floorplan.odb
 red_top-layout-image: $(RED_TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(RED_TOP_ROOT)/flow/layout_image.py $< $(RED_TOP_WORK)/red_top_routed.png 1200
 
-# timing ECO on the routed database (eco.tcl), between the route and the finishing stage
-# The router's database is kept as the ECO's start (5_route_pre_eco.odb). Round 1: eco.tcl repairs
+# timing ECO (eco.tcl), between the route and the finishing stage
+# The flow's database is kept as the ECO's start (5_route_pre_eco.odb). Round 1: eco.tcl repairs
 # and writes 5_4_eco_grt.odb, and eco_route.tcl routes every signal wire again in a session of its
-# own. Round 2 (RED_ECO_ROUND=2) reads that route (5_route_eco1.odb) with the first route's clock
-# lengths (clock_lengths.tcl), repairs, and gives new guides only to the nets that it changed; a
-# round 3 does the same on round 2's route (5_route_eco2.odb), with every clock net timed on its
-# wires. The last round's route is the 5_route.odb that the finishing stage reads; eco_vt.tcl
-# first lists swaps of the cells of paths still under 5 ps of setup to faster flavours, and
-# eco_vt_apply.tcl makes them on the route in a session without extraction, keeping every wire.
+# own. RED_TOP_ECO_START says what round 1 starts from:
+# - global (unless set): the flow's global route, timed on the global route's parasitics, so that
+#   the round's route is the top's only detailed route. A whole route of the top takes 1.4 to
+#   3 hours at 14 threads (runs top-42d, top-43), and the stage that repaired the flow's detailed
+#   route and then routed again (run top-40g, two rounds) made the layout alone longer than a
+#   session, so that make signoff could not end in one.
+# - route: the flow's detailed route, extracted, as in run top-40g.
+# Round 2 (RED_ECO_ROUND=2) reads that route (5_route_eco1.odb) with the clock lengths of the
+# first detailed route (clock_lengths.tcl: the flow's route, or round 1's on a global start),
+# repairs, and gives new guides only to the nets that it changed; a round 3 does the same on
+# round 2's route (5_route_eco2.odb), with every clock net timed on its wires. The last round's
+# route is the 5_route.odb that the finishing stage reads; eco_vt.tcl first lists swaps of the
+# cells of paths still under 5 ps of setup to faster flavours, and eco_vt_apply.tcl makes them on
+# the route in a session without extraction, keeping every wire.
 # With RED_TOP_ECO_RETRY=1 (0 unless set) eco_route_retry.tcl routes the nets of the route's last
 # violations again before that; on run top-40m it routed the whole die again from its first
 # optimization pass and left 106 violations where the round's route had left one, so it is off.
-# RED_TOP_ECO_ROUNDS sets the number of rounds (at least 2; 2 unless set, as in run top-40g, the
-# released build: run top-40k's third round ended its route with 37 violations beside port 2's data
-# SRAM). A route newer than the ECO's stamp starts the ECO again.
+# RED_TOP_ECO_ROUNDS sets the number of rounds (1 unless set, so that make signoff ends within a
+# session; run top-40g, the released build, ran 2 from a detailed route, and run top-40k's third
+# round ended its route with 37 violations beside port 2's data SRAM). A route newer than the
+# ECO's stamp starts the ECO again.
+RED_TOP_ECO_START ?= global
 RED_TOP_ECO_STAMP := $(RED_TOP_RESULTS)/5_4_eco.done
-RED_TOP_ECO_ROUNDS ?= 2
+RED_TOP_ECO_ROUNDS ?= 1
 RED_TOP_ECO_RETRY ?= 0
 RED_TOP_LOGS := $(RED_TOP_WORK)/logs/asap7/red_top/base
 # A first round whose whole global route ends with overflow (GRT-0116) cannot be routed: the stage
-# then keeps the router's own route, with the global route's overflow written to
+# then keeps the flow's own route, with the global route's overflow written to
 # 5_4_eco_dropped.txt, and goes on to the threshold-voltage swaps, so that the finishing stage and
-# sign-off run and report the misses that the ECO did not repair. Any other failure of a round
-# stops the stage.
+# sign-off run and report the misses that the ECO did not repair. On a global start that is the
+# flow's global route, which eco_route.tcl then routes in detail; on a detailed start it is the
+# flow's detailed route. Any other failure of a round stops the stage. A round's detailed route
+# ends after DETAILED_ROUTE_END_ITERATION passes (config.mk) whether or not it is clean, and the
+# stage goes on with it; its violations are listed in 5_route_eco<round>_drc.rpt.
 RED_TOP_ECO_DROPPED := $(RED_TOP_RESULTS)/5_4_eco_dropped.txt
+RED_TOP_ECO_RUN = $(RED_TOP_FLOW) run RED_ECO_START=$(RED_TOP_ECO_START)
+RED_TOP_CLOCK_LENGTHS = CLOCK_LENGTHS_FILE=$(RED_TOP_RESULTS)/5_route_pre_eco_clock.txt \
+  openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/clock_lengths.tcl
 
 .PHONY: red_top-eco
 red_top-eco:
+	case "$(RED_TOP_ECO_START)" in global|route) ;; *) echo "red_top-eco: RED_TOP_ECO_START is $(RED_TOP_ECO_START), not global or route"; exit 1;; esac
 	if [ ! -f $(RED_TOP_ECO_STAMP) ] || [ $(RED_TOP_RESULTS)/5_route.odb -nt $(RED_TOP_ECO_STAMP) ]; then \
 	  rm -f $(RED_TOP_ECO_DROPPED) && \
 	  cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb && \
-	  CLOCK_LENGTHS_ODB=$(RED_TOP_RESULTS)/5_route_pre_eco.odb CLOCK_LENGTHS_FILE=$(RED_TOP_RESULTS)/5_route_pre_eco_clock.txt \
-	    openroad -no_init -no_splash -exit $(RED_TOP_ROOT)/flow/red_top/clock_lengths.tcl && \
-	  if $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
-	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	    for round in $$(seq 2 $(RED_TOP_ECO_ROUNDS)); do \
-	      cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco$$((round - 1)).odb && \
-	      $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco$$round RED_ECO_ROUND=$$round && \
-	      $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco$${round}_route RED_ECO_ROUND=$$round || exit 1; \
-	    done && \
-	    if [ "$(RED_TOP_ECO_RETRY)" = 1 ]; then \
-	      $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route_retry.tcl RUN_LOG_NAME_STEM=5_8_eco_route_retry RED_ECO_ROUND=$(RED_TOP_ECO_ROUNDS) || exit 1; \
-	    fi; \
+	  if [ "$(RED_TOP_ECO_START)" = route ]; then \
+	    CLOCK_LENGTHS_ODB=$(RED_TOP_RESULTS)/5_route_pre_eco.odb $(RED_TOP_CLOCK_LENGTHS); \
+	  fi && \
+	  if $(RED_TOP_ECO_RUN) RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+	    $(RED_TOP_ECO_RUN) RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; \
 	  elif grep -q "GRT-0116" $(RED_TOP_LOGS)/5_4_eco.log; then \
-	    { echo "ECO round 1 dropped: its whole global route ended with overflow (GRT-0116); 5_route.odb is the router's own route"; \
+	    { echo "ECO round 1 dropped: its whole global route ended with overflow (GRT-0116); the flow's own $(RED_TOP_ECO_START) route is kept"; \
 	      grep -E "GRT-0116|Final number of overflow|Final congestion|Total wirelength" $(RED_TOP_LOGS)/5_4_eco.log | tail -n 8; } > $(RED_TOP_ECO_DROPPED) && \
 	    cat $(RED_TOP_ECO_DROPPED) && \
-	    cmp -s $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb; \
+	    if [ "$(RED_TOP_ECO_START)" = global ]; then \
+	      cp $(RED_TOP_RESULTS)/5_route_pre_eco.odb $(RED_TOP_RESULTS)/5_4_eco_grt.odb && \
+	      $(RED_TOP_ECO_RUN) RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; \
+	    else \
+	      cmp -s $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_pre_eco.odb; \
+	    fi; \
 	  else \
 	    false; \
+	  fi && \
+	  if [ "$(RED_TOP_ECO_START)" = global ]; then \
+	    CLOCK_LENGTHS_ODB=$(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_CLOCK_LENGTHS); \
+	  fi && \
+	  for round in $$(seq 2 $(RED_TOP_ECO_ROUNDS)); do \
+	    cp $(RED_TOP_RESULTS)/5_route.odb $(RED_TOP_RESULTS)/5_route_eco$$((round - 1)).odb && \
+	    $(RED_TOP_ECO_RUN) RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco$$round RED_ECO_ROUND=$$round && \
+	    $(RED_TOP_ECO_RUN) RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco$${round}_route RED_ECO_ROUND=$$round || exit 1; \
+	  done && \
+	  if [ "$(RED_TOP_ECO_RETRY)" = 1 ]; then \
+	    $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_route_retry.tcl RUN_LOG_NAME_STEM=5_8_eco_route_retry RED_ECO_ROUND=$(RED_TOP_ECO_ROUNDS) || exit 1; \
 	  fi && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && \
 	  $(RED_TOP_FLOW) run RUN_SCRIPT=$(RED_TOP_ROOT)/flow/red_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply && \
