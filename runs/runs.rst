@@ -112,6 +112,9 @@ figures rest on the typical-only SRAM views and are estimates.
    top-42d   red_top      ECO round 1, global rt    -62.1     n/a        -18.6     0         n/a    7,146 cells added    606682b
    tile-7    red_tile     SIGNOFF PASS              +32.6     0          +5.9      0         0      8.4843 mW            606682b
    top-43    red_top      routed                    -65.8     n/a        n/a       0         0      9 passes, 3 h 3 min  606682b
+   tile-8    red_tile     SIGNOFF PASS              +32.6     0          +5.9      0         0      26 checks passed     6a4f57a
+   top-44    red_top      global route              -65.8     n/a        -128.9    0         n/a    1,707,639 um wire    6a4f57a
+   top-44    red_top      ECO round 1 on global rt  -33.7     n/a        -32.5     open      n/a    8,154 cells added    6a4f57a
    ========  ===========  ========================  ========  =========  ========  ========  =====  ===================  ==============
 
-Records: ``top-42.rst`` (top-42, top-42c and top-42d, and tile-7 and top-43, the steps of ``make signoff`` on commit 606682b, whose top row gives the global route's setup and the detailed route's violations: the SRAMs' clock feeds at the tree step and the ECO's first round; the tree-step rows are the repair's own, top-42's area column the earliest SRAM clock lead at SS, and top-42d's ECO row the round's session after its repairs at SS, with the overflow of its whole global route), ``release-1.rst`` (release 1.0: the tile's release run and the top's whole sign-off run), ``top-41.rst`` (tile-6, top-41b and top-41: the whole layout from an empty build with the reset registers kept apart and the AXI4-Lite budgets counted from the ``s_axil_aclk`` pin; tile-6 is the tile of that build, top-41b commit 6765d5f's flow to the tree step on it; the tree-step rows are the repair's own, as for top-37 to top-39, and the sign-off row gives sign-off's setup at SS and hold at FF on the route finished without the ECO stage), ``tile-1.rst`` to ``tile-5.rst``, ``bench-1.rst``, ``top-1.rst`` to ``top-7.rst`` (``top-7.rst`` covers top-7 and top-8), ``top-9.rst`` (top-9 to top-11), ``top-12.rst`` (top-12 to top-14 and run top-10's whole sign-off), ``top-15.rst`` (top-15 to top-28, the clock tree by structure), ``top-29.rst`` (top-29 to top-34, ingress hold, port chains and the ECO stage), ``top-35.rst`` (top-35 and top-35r, the whole layout from a clean build and its sign-off, and trial top-36), ``top-37.rst`` (top-37 to top-39: trim loads, egress band, the ECO route), ``top-40.rst`` (top-39f, top-39g, top-40 to top-40d, top-40f, top-40g, top-40i, top-40j, top-40k, top-40l and top-40m: the ECO route signed off, stray ingress registers, the ECO settings, the ECO's whole global route and its SRAM hold pass, the ECO's second and third rounds, and the tiles' own power at the top). Top-40k's session row gives the third round's session after its repairs (SS, two-corner session); its route row counts the router's violations after its 21 passes, before a retry that was stopped. Top-40l's session row is the same for the third round on run top-40g's route, and its second row gives its route's violations and sign-off's timing group (setup at SS, hold at FF). Top-40m's rows are the same for the fourth round on run top-40l's route, with leaf moves and split nets; its retry row counts the router's violations after the retry's 20 passes (that route was set aside), and its Vt row gives sign-off's timing group after the Vt stage on the round's own route, whose one router violation (an M6 short) stays. Tile-5's release row is the tile's sign-off with the release bars on run tile-5's build; top-40g's power row is sign-off's power, ir and levels with each tile counted at its own run's power, and its whole sign-off row the figures of that run (setup at SS, hold at FF, routing's violations), recorded in ``signoff.csv``. Top-40g's and top-40j's session rows give the second round's session after its repairs (SS, two-corner session); top-40g's kept-wire row counts the router's violations at 20% of its first pass; top-40i ran the session to its global route only, and top-40j's second row gives its route's router violations and sign-off's timing group (setup at SS, hold at FF), with the clock changes that their record states. Top-40's to top-40c's ECO rows give the stage's session (SS, two-corner session) and the global route's overflow; top-40b's DRC column counts the router's violations after its first pass, top-40d's at 40% of it; top-40f's and top-40g's figures are the sign-off's (setup at SS, hold at FF), after the ECO stage. Top-37's to top-39's tree-step figures are the repair's own (setup after the setup repair, hold after the hold repair, in the flow's two-corner session, whose ``axil_clk`` hold misses sign-off does not see). Top-35's tree-step figures are the repair's own; its ECO figures are the stage's, in the flow's two-corner session; top-35r's, top-37r's and top-39r's are the sign-off's (setup at SS, hold at FF), on the route before the ECO stage; top-39's ECO figures are the stage's (SS, two-corner session). The DRC column counts the router's violations, but in top-35r's drc row the sign-off drc's markers beyond the stock rules. Top-10's WNS and hold are the sign-off's (setup at SS, hold at FF); top-9's hold is the repair's figure on the global route, and top-12's figures are the flow's after its hold repair ahead of the global route. The tree trials' area column gives the register clock arrivals at SS before repair; top-20's timing is before any repair, with the gate copies' enable nets not yet buffered. For top-22 the figures are the tree step repair's own, for top-23, top-27 and top-28 those of a timing session on the tree step's database after its hold repair (placement parasitics, both corners). For top-29 to top-34 the tree step's figures are the repair's own, after the setup repair (WNS, TNS) and after the hold repair (hold), and top-31's are the flow's on its global route; "(part)" marks runs whose scripts differ from the commit as their record states (``top-29.rst``).
+Records: ``top-44.rst`` (tile-8 and top-44, ``make signoff`` on commit 6a4f57a with its front made on commit 182486a: the ECO's first round on the flow's global route; the ECO row gives the round's session after its repairs at SS, and its whole global route, stopped after 2 h 46 min with overflow left), ``top-42.rst`` (top-42, top-42c and top-42d, and tile-7 and top-43, the steps of ``make signoff`` on commit 606682b, whose top row gives the global route's setup and the detailed route's violations: the SRAMs' clock feeds at the tree step and the ECO's first round; the tree-step rows are the repair's own, top-42's area column the earliest SRAM clock lead at SS, and top-42d's ECO row the round's session after its repairs at SS, with the overflow of its whole global route), ``release-1.rst`` (release 1.0: the tile's release run and the top's whole sign-off run), ``top-41.rst`` (tile-6, top-41b and top-41: the whole layout from an empty build with the reset registers kept apart and the AXI4-Lite budgets counted from the ``s_axil_aclk`` pin; tile-6 is the tile of that build, top-41b commit 6765d5f's flow to the tree step on it; the tree-step rows are the repair's own, as for top-37 to top-39, and the sign-off row gives sign-off's setup at SS and hold at FF on the route finished without the ECO stage), ``tile-1.rst`` to ``tile-5.rst``, ``bench-1.rst``, ``top-1.rst`` to ``top-7.rst`` (``top-7.rst`` covers top-7 and top-8), ``top-9.rst`` (top-9 to top-11), ``top-12.rst`` (top-12 to top-14 and run top-10's whole sign-off), ``top-15.rst`` (top-15 to top-28, the clock tree by structure), ``top-29.rst`` (top-29 to top-34, ingress hold, port chains and the ECO stage), ``top-35.rst`` (top-35 and top-35r, the whole layout from a clean build and its sign-off, and trial top-36), ``top-37.rst`` (top-37 to top-39: trim loads, egress band, the ECO route), ``top-40.rst`` (top-39f, top-39g, top-40 to top-40d, top-40f, top-40g, top-40i, top-40j, top-40k, top-40l and top-40m: the ECO route signed off, stray ingress registers, the ECO settings, the ECO's whole global route and its SRAM hold pass, the ECO's second and third rounds, and the tiles' own power at the top). Top-40k's session row gives the third round's session after its repairs (SS, two-corner session); its route row counts the router's violations after its 21 passes, before a retry that was stopped. Top-40l's session row is the same for the third round on run top-40g's route, and its second row gives its route's violations and sign-off's timing group (setup at SS, hold at FF). Top-40m's rows are the same for the fourth round on run top-40l's route, with leaf moves and split nets; its retry row counts the router's violations after the retry's 20 passes (that route was set aside), and its Vt row gives sign-off's timing group after the Vt stage on the round's own route, whose one router violation (an M6 short) stays. Tile-5's release row is the tile's sign-off with the release bars on run tile-5's build; top-40g's power row is sign-off's power, ir and levels with each tile counted at its own run's power, and its whole sign-off row the figures of that run (setup at SS, hold at FF, routing's violations), recorded in ``signoff.csv``. Top-40g's and top-40j's session rows give the second round's session after its repairs (SS, two-corner session); top-40g's kept-wire row counts the router's violations at 20% of its first pass; top-40i ran the session to its global route only, and top-40j's second row gives its route's router violations and sign-off's timing group (setup at SS, hold at FF), with the clock changes that their record states. Top-40's to top-40c's ECO rows give the stage's session (SS, two-corner session) and the global route's overflow; top-40b's DRC column counts the router's violations after its first pass, top-40d's at 40% of it; top-40f's and top-40g's figures are the sign-off's (setup at SS, hold at FF), after the ECO stage. Top-37's to top-39's tree-step figures are the repair's own (setup after the setup repair, hold after the hold repair, in the flow's two-corner session, whose ``axil_clk`` hold misses sign-off does not see). Top-35's tree-step figures are the repair's own; its ECO figures are the stage's, in the flow's two-corner session; top-35r's, top-37r's and top-39r's are the sign-off's (setup at SS, hold at FF), on the route before the ECO stage; top-39's ECO figures are the stage's (SS, two-corner session). The DRC column counts the router's violations, but in top-35r's drc row the sign-off drc's markers beyond the stock rules. Top-10's WNS and hold are the sign-off's (setup at SS, hold at FF); top-9's hold is the repair's figure on the global route, and top-12's figures are the flow's after its hold repair ahead of the global route. The tree trials' area column gives the register clock arrivals at SS before repair; top-20's timing is before any repair, with the gate copies' enable nets not yet buffered. For top-22 the figures are the tree step repair's own, for top-23, top-27 and top-28 those of a timing session on the tree step's database after its hold repair (placement parasitics, both corners). For top-29 to top-34 the tree step's figures are the repair's own, after the setup repair (WNS, TNS) and after the hold repair (hold), and top-31's are the flow's on its global route; "(part)" marks runs whose scripts differ from the commit as their record states (``top-29.rst``).
